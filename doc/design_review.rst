@@ -1,0 +1,183 @@
+mca design review
+=================
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. The first review found R1 to R15. A
+second review of the plan and the requirements found S1 to S5. Each row
+gives the failing case, its severity, the fix that is now in the plan and
+the interface, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Two pruned packets back to back take pool entry 0, because the second
+       one's find-first ran before the first cleared its bit. The first
+       read returns the second packet's bitmap, and the free count drifts.
+     - Two candidates registered a cycle ahead, the first free entry and the
+       next one (see S1 for the selection rule).
+     - ``test=prune_run``, which reads every entry back against the model
+   * - R2
+     - serious
+     - A core reset alone in mid-traffic frees pool entries that the
+       replication engine still holds, and restarts credit and depth while
+       the partners keep their own view.
+     - ``core_rst_n`` resets the whole core domain and its link partners
+       with it, as the integration notes require.
+     - ``test=core_reset``, which resets the link models with the block
+   * - R3
+     - serious
+     - After a fabric reset during an access, the next access is completed
+       by the old acknowledge and returns old data, and every later response
+       is one behind.
+     - After its reset, the fabric half raises no request until the core
+       half's synchronized acknowledge is low (extended by S3).
+     - ``test=fab_reset``
+   * - R4
+     - serious
+     - S5 needed the return decode, a fan-out of 64 over about 170 um, the
+       charge of *p* - 2 and a multi-operand add in one cycle, about 1.05 ns
+       at SS.
+     - Four credit and four depth thresholds computed in S4; each slice adds
+       only its own registered update and late-selects by its own admitted
+       bit of *p* - 2; updates registered a second time beside each slice
+       group.
+     - placed timing at SS, worst S5 and S6 paths in the runs record
+   * - R5
+     - moderate
+     - A 12-entry output queue with ``in_ready`` computed without this
+       cycle's accept let 13 descriptors into 12 entries, and at 12 cycles
+       of latency throughput fell to 0.86 to 0.92 per cycle.
+     - Queue of latency plus two entries; ``in_ready`` from next-cycle
+       counts.
+     - ``test=backpressure``; ``FIGURE mpps`` of ``test=workload``
+   * - R6
+     - moderate
+     - A spare cycle used to split the S6 popcount puts a stage inside the
+       loop, so one descriptor is accepted every two cycles.
+     - Spare cycles only outside S5 to S7.
+     - ``FIGURE mpps`` and ``FIGURE latency_cycles`` of ``test=workload``
+   * - R7
+     - moderate
+     - With writes first on the single-port pool a read could wait 127
+       cycles, and under sustained pruning the pool filled and packets were
+       dropped for a reason the requirements do not give.
+     - Variable, in-order response latency; ``in_ready`` reserves a pool
+       entry for every descriptor in flight; the sustained limit is stated.
+     - ``test=pool_full``, every packet pruned with a slow reader
+   * - R8
+     - moderate
+     - A core reset pulse shorter than a ``fab_clk`` period was missed by a
+       plain two-flop sampler, and the AHB access in flight hung.
+     - The fabric domain sees the core reset through a reset synchronizer
+       that asserts at once.
+     - ``test=core_pulse``
+   * - R9
+     - moderate
+     - Registers behind clock gates whose enables are 0 during reset get no
+       edge, so their synchronous reset never acts.
+     - The synchronized reset is part of every such gate's enable.
+     - four-state Icarus run of the reset (own script, not built yet)
+   * - R10
+     - moderate
+     - Ready and valid outputs forced low from the raw reset pin break the
+       rule that the raw pin reaches only synchronizers.
+     - They are forced low from the reset synchronizer's output.
+     - signoff crossings; ``test=core_reset``
+   * - R11
+     - moderate
+     - ``NUM_DEST`` set from a count before tree and hold buffers misses the
+       placed-cell target by about 15%.
+     - The rule is on placed cells in the final layout, with the buffer
+       share measured at the first placement.
+     - cell counts at synthesis and placement in the runs record
+   * - R12
+     - moderate
+     - Four north banks abutted from the west edge opened a bank channel
+       onto the keep-out with 6.8 um of rows for 218 signals to turn.
+     - The north row leaves the keep-out's column free, two banks on each
+       side.
+     - the floorplan check; congestion at global route
+   * - R13
+     - minor
+     - Credit 65535 plus a return was compared as 65735 while the counter
+       saturates, admitting a packet the counter can't pay for.
+     - Checks use the saturated value.
+     - ``test=extremes``
+   * - R14
+     - minor
+     - ``k + F`` wrapped in 16 bits and ``L - k`` in 14 bits, passing every
+       destination.
+     - 18-bit sums, signed ``L - k``.
+     - ``test=extremes``
+   * - R15
+     - minor
+     - In functional mode ``scan_out`` is an unconstrained endpoint, so the
+       placement check fails.
+     - ``scan_out`` is gated by ``scan_en``, held 0 in functional mode.
+     - ``signoff run --early`` in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Entries 0 to 4 used, entry 2 freed while pruned packets arrive back to
+       back. The candidates, computed before the previous allocation shows,
+       are 2 and 5 while the previous packet has just taken 5. Selecting the
+       second candidate because the previous packet allocated gives 5 twice.
+     - The choice is by index: the first candidate unless it equals the
+       entry just taken, else the second.
+     - ``test=prune_run``, with frees below the candidates
+   * - S2
+     - moderate
+     - The credit source leaves its own reset a cycle before the block and
+       returns credit that the block ignores, so the destination stays short
+       until the next reset.
+     - New outputs ``crd_ready`` and ``deq_ready`` from the core reset
+       synchronizer; partners send nothing while they are low.
+     - ``test=core_reset``, with an update in the first cycle allowed
+   * - S3
+     - moderate
+     - A fabric reset clears held request fields while the core half samples
+       them, or a short fabric reset lets the old acknowledge complete a new
+       request.
+     - Held fields are flip-flops without reset. After a fabric reset the
+       fabric half waits 16 cycles and then for the core half's busy and
+       acknowledge to fall.
+     - ``test=fab_reset``, during a table read
+   * - S4
+     - moderate
+     - The master drives a write in the first cycle after ``fab_rst_n``
+       rises; the slave, still in reset for two edges with ``HREADYOUT``
+       high, completes it with OKAY and loses it.
+     - ``ahb_hreadyout`` is high while the pin is low and low from its rise
+       until the slave leaves reset.
+     - ``test=fab_reset``, with a write in the first cycle after the rise
+   * - S5
+     - moderate
+     - The core reset view asserts asynchronously into running fabric logic,
+       so the response and state flip-flops can disagree.
+     - Two more ``fab_clk`` flip-flops after the reset synchronizer before
+       any fabric logic uses it.
+     - ``test=core_pulse``; signoff crossings

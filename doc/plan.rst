@@ -1,0 +1,360 @@
+mca plan
+========
+
+``mca`` is the multicast admission stage of one ingress pipe of a 9.6 Tb/s
+VOQ fabric switch. For each multicast descriptor it looks up the replication
+group, checks every destination of the group against that destination's
+fabric credit and multicast queue depth, prunes the destinations that are
+overloaded, charges the rest and forwards the descriptor with the admitted
+bitmap. A packet that keeps too few destinations is dropped. A pruned packet
+keeps its reduced bitmap in a pool entry, which the replication engine reads
+back. The chip places one ``mca`` per pipe, sixteen in all.
+
+The block is one flat level, written in SystemVerilog and implemented with
+OpenROAD-flow-scripts on ASAP7 at the SS corner (0.63 V, 100 C). What is
+seen at the ports and registers is given in the interface document. This
+document gives how the block is built and why its sizes are what they are.
+
+Throughput and latency
+----------------------
+
+A 600 Gb/s pipe at minimum packet size carries 893 Mpps. With the 12% margin
+of the requirements that is 1000 Mpps, so the core clock runs at 1.0 GHz and
+the block accepts one descriptor in every cycle. The pipeline never stalls
+after its input register. Back-pressure is applied only at ``in_ready``.
+
+The latency from accept to ``out_valid`` is 9 cycles, against a limit of 12.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - S0
+     - input register; cost ``k`` from the length
+   * - S1
+     - bank decode from ``group[2:0]``; address and enable to the two SRAMs of
+       that bank, row ``group[10:3]``
+   * - S2
+     - SRAM read, one-hot bank mux of both words, register
+   * - S3
+     - SEC-DED syndromes of both words
+   * - S4
+     - correction, table-error check, profile read, four credit and four depth
+       thresholds, ``popcount(B)``
+   * - S5
+     - per destination, the pass bits ``ok0`` and ``ok1``
+   * - S6
+     - admission loop: passing set, count, compare with ``M``, keep or drop
+   * - S7
+     - charge, pool entry choice and write, group rewrite, output record
+   * - S8
+     - output queue write; ``out_valid`` from the next edge
+
+A descriptor accepted at edge *a* is in stage S\ *i* during cycle *a* + *i*.
+The SRAMs sample their address at edge *a* + 2, and their read data is
+registered at edge *a* + 3, so the macro's access time (about 0.24 ns with
+derate) and the eight-way mux share one cycle.
+
+The spare three cycles of the latency budget may be spent outside S5 to S7
+only: a register at each bank, a split of S3 and S4, or a longer output path.
+A stage inside S5 to S7 would open the admission loop below, so that a
+descriptor could be accepted only every other cycle.
+
+Admission loop
+--------------
+
+The admission check of packet *p* must see the charges of every earlier
+packet. When *p* is in S5, packet *p* - 1 is in S6 and not yet decided, and
+packet *p* - 2 is in S7 and is charged at the end of that cycle.
+
+S4 therefore computes four credit thresholds, ``k + F`` plus none, one or
+both of the costs of *p* - 1 and *p* - 2, and the four depth thresholds
+``L - k`` minus the same costs. The sums are 18 bits wide and the depth
+terms are signed, so ``F = 65535`` with ``k = 256``, or ``L < k``, can't
+wrap into a pass.
+
+Each destination slice adds its own registered return to its credit
+(saturating at 65535) and takes its own registered dequeue from its depth
+(flooring at 0). It compares the results with the four thresholds and uses
+its own admitted bit of *p* - 2 as a late select. This gives two pass bits:
+``ok0`` for the case that *p* - 1 does not take the destination, and ``ok1``
+for the case that it does.
+
+In S6, *p* forms ``cA = B & (pre ? ok1 : ok0)``, where ``pre`` is the
+registered passing set of *p* - 1, and ``cB = B & ok0``. Both are counted
+and compared with ``M`` in parallel, and the registered keep bit of *p* - 1
+selects one result. S6 holds two 64-bit popcounts and a compare, all from
+registers, and is the longest path of the block. Keep is broadcast to the
+slices in the next cycle, where it meets only late selects.
+
+Returns and dequeues are registered at the north pins, decoded, and
+registered again next to each group of eight slices, so that the slice adder
+starts from a local register. They reach the counter two cycles after they
+arrive. A check may miss an update that is still in these registers. That is
+conservative, because a return only raises credit and a dequeue only lowers
+depth.
+
+Counter arithmetic
+------------------
+
+At every edge, each slice computes::
+
+    credit <= min(credit + return, 65535) - charge
+    depth  <= max(depth - dequeue, 0) + charge
+
+The checks use the same saturated values. A charge is made only where the
+check passed, so credit can't fall below the floor and depth can't rise
+above the limit.
+
+Group table
+-----------
+
+The 2,048 groups are held in eight banks selected by ``group[2:0]``. Each
+bank has a 256x64 macro for the bitmap and a 256x34 macro for the bitmap's 8
+check bits, the 16-bit pointer, the 4-bit profile index and 6 check bits
+over pointer and profile. Both codes are extended Hamming (SEC-DED): (72, 64)
+for the bitmap, (26, 20) for the fields.
+
+A table access from the AHB slave takes one slot of the pipeline. The
+register block asks for the slot, ``in_ready`` is held low for one cycle, and
+the access travels down S1 to S4 in place of a descriptor. A write stores
+both words in S1. A read returns the corrected words from S4.
+
+Pool
+----
+
+The pool has 128 entries in two 128x64 macros. Word A is the pruned bitmap.
+Word B holds the original group (11 bits), the pointer (16), the bitmap's 8
+check bits, 7 check bits over group and pointer, and zeros.
+
+A free vector of 128 bits records which entries are free. Two candidates are
+registered a cycle ahead of use: the first free entry, and the next free
+entry after it. Because an allocation made in the previous cycle is not yet
+visible in the candidates, an allocation takes the first candidate unless it
+equals the entry taken in the previous cycle, in which case it takes the
+second. The choice is by index and not by whether the previous packet
+allocated, because an entry freed below the candidates during a run of
+pruned packets would otherwise be given out twice.
+
+The macros are single-port. The S7 write of a pruned packet has priority,
+and a read from the two-entry request buffer goes in a cycle without a
+write. Read data is registered at the macro, decoded in the next cycle and
+registered at the ports, so a response comes at least 3 cycles after its
+request. Each pruned packet costs one write and one read, so the block
+sustains one descriptor per cycle only while at most half of the packets are
+pruned and the replication engine keeps up. Otherwise the pool fills and
+``in_ready`` falls.
+
+Output queue and ``in_ready``
+-----------------------------
+
+The output queue has latency plus two entries, 11, each holding the
+descriptor, the bitmap and the pointer (144 bits). ``in_ready`` is a
+register, computed from the next cycle's counts with this cycle's accept and
+queue read included. It is high only while the free queue entries and the
+free pool entries both exceed the number of descriptors in flight, so a
+descriptor that enters S0 always finds room at S8 and, if pruned, a pool
+entry at S7.
+
+With ``out_ready`` high the queue holds at most one entry, and up to nine
+descriptors are in flight, so 11 entries keep ``in_ready`` high. A smaller
+queue, or a ready computed without this cycle's accept, lets ``in_ready``
+fall in steady traffic.
+
+Configuration
+-------------
+
+The AHB-Lite slave runs on ``fab_clk``. Each access passes through a
+four-phase request and acknowledge bridge, with held address and data, to
+the register block on ``core_clk``. The held fields are flip-flops without
+reset and are sampled only after the synchronized request, so they are
+stable when read. The register map is in the interface document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - period
+     - mode
+     - use
+   * - ``core_clk``
+     - 1.0 ns
+     - func
+     - everything but the AHB slave and the fabric half of the bridge
+   * - ``fab_clk``
+     - 2.0 ns
+     - func
+     - AHB slave, fabric half of the bridge, fabric reset logic
+   * - ``scan_clk``
+     - 10 ns
+     - shift
+     - one SDC clock on both clock ports
+
+``core_clk`` and ``fab_clk`` are asynchronous. Every crossing is a
+two-flip-flop synchronizer on a single control bit (request, acknowledge,
+busy, the core reset's fabric view), with held data qualified by it. Each
+crossing is bounded by a maximum delay of 1.0 ns without clock latency, so
+that the held data arrives before the control bit can be seen.
+
+Clock gates (``ICGx1`` or ``ICGx2``, regular or low threshold) enable each
+destination slice, each pipeline stage by its valid, the output queue
+entries, the profile and counter registers. Their test enable is
+``scan_en``. Every gate in front of registers that have a reset value takes
+the synchronized reset into its enable, so those registers are clocked
+during reset.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through a
+two-stage reset synchronizer in their own domain. The raw reset pins reach
+only the synchronizer flip-flops, with one exception given below. The scan
+flip-flop has no reset, so the functional logic uses synchronous resets from
+the synchronizer outputs.
+
+A core reset clears the whole core domain and keeps the SRAM contents. The
+link partners on ``core_clk`` are reset with the block, because credit,
+depth and pool entries restart. The synchronizer output holds ``in_ready``,
+``pool_req_ready``, ``crd_ready``, ``deq_ready``, ``out_valid`` and
+``pool_rsp_valid`` low with no register in between, so no edge inside the
+reset moves a transfer. ``crd_ready`` and ``deq_ready`` tell the credit
+source and the VOQ when updates are taken, because either can leave its own
+reset a cycle before the block and would otherwise lose the first updates.
+
+The fabric domain sees the core reset through a reset synchronizer on
+``fab_clk``, which asserts at once and so catches a pulse shorter than a
+fabric cycle, followed by two more fabric flip-flops, so that no fabric
+register sees the asynchronous edge. An AHB access that meets the core
+reset ends with ERROR. After its reset the core half of the bridge serves
+nothing until the request is low.
+
+A fabric reset alone leaves traffic and configuration as they are. After it,
+the fabric half of the bridge waits at least 16 fabric cycles, and then
+until the core half's synchronized busy and acknowledge are low, before it
+raises a new request. An access that the core had started before the reset
+therefore finishes before a new one can begin, and its answer can't complete
+the new access.
+
+AHB-Lite wants ``HREADYOUT`` high during reset. The reset synchronizer keeps
+the slave in reset for two edges after the pin rises, and a master that
+leaves reset at once could have its first transfer accepted by a slave that
+is still in reset. ``ahb_hreadyout`` is therefore high while the
+``fab_rst_n`` pin is low and low from its rise until the slave leaves reset.
+This gate is the one combinational load on a raw reset pin, and its path is
+bounded by the reset's maximum delay.
+
+Modes and test
+--------------
+
+There are two modes. In ``func``, ``scan_en`` is 0 and the scan ports are
+idle. In ``shift``, ``scan_en`` is 1 and both clock ports carry
+``scan_clk``. Every flip-flop but the synchronizers is a scan flip-flop
+(``SDFH``), stitched by placement into 8 chains whose lengths lie within 5%
+of each other. A chain changes clock domain only through a lockup latch.
+``scan_out`` is gated by ``scan_en``, so in functional mode it is 0.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - unit
+     - cells, estimate
+   * - 64 destination slices, 33 flip-flops and about 600 gates each
+     - 40,000
+   * - table path, ECC, profiles
+     - 3,500
+   * - admission loop
+     - 1,500
+   * - output queue (1,728 flip-flops)
+     - 3,500
+   * - pool
+     - 2,000
+   * - AHB, bridge, registers, counters
+     - 3,500
+   * - total before clock tree and repair buffers
+     - 54,000
+
+The target is about 48,000 placed cells in the final layout, without fill,
+decap or taps. ``NUM_DEST`` (48 to 64) is the one size parameter. It is set
+after the first synthesis from the synthesized count plus the buffer share
+measured at the first placement, so that the placed count comes nearest
+48,000, and it is checked again after the first full pass. At the estimate
+above it lands near the bottom of its range. The runs record gives the
+arithmetic.
+
+Floorplan
+---------
+
+The macros take 9,340 um\ :sup:`2`: eight 256x64 (16.72 x 42.0 um), eight
+256x34 (8.93 x 42.0 um) and two 128x64 (16.72 x 21.6 um). With about 6,000
+um\ :sup:`2` of cells, a utilization of 52% needs a core of about 29,500
+um\ :sup:`2`, which at 1.4 to 1 is about 206 x 147 um. The outline is fixed
+at RTL freeze from the measured cell area.
+
+The keep-out for the chip's process and thermal monitor is 20 x 20 um,
+centered 40% in from the west edge and 60% up from the south edge, near x 72
+to 92 and y 78 to 98. It has a hard placement blockage and a routing
+blockage on M1 to M7, the power grid included. Only the M8 and M9 mesh
+crosses it.
+
+The floorplan follows the data flow from west to east:
+
+- Group-table banks: four along the south edge in the west two thirds, and
+  four along the north edge, two on each side of the keep-out's column, so
+  that no bank channel opens toward the keep-out. In each bank the 256x64 is
+  mirrored so that its pins face the 256x34's pins across a 6 um channel.
+  Macros sit flush with the core edge.
+- Pool macros: at the east edge, south of the pool pins, pins facing west.
+- Input stage and table addressing: at the west edge, between the two bank
+  rows. The bank mux and ECC are in the same band, west of the keep-out.
+- Destination array and admission: east of the keep-out, under the north
+  pins, with the popcount at the array's centroid and each group's return
+  and dequeue registers beside it.
+- Output queue, pool logic, AHB slave and registers: along the east edge and
+  in the south-east corner, with the AHB pins on the south edge east of the
+  bank row.
+
+Pins: descriptor in on the west edge, descriptor out and the pool link on
+the east edge, credit return and dequeue on the north edge, AHB-Lite and
+scan on the south edge. The pin order is in the integration notes.
+
+Signals and clocks route on M1 to M7. M8 and M9 carry only power, and the
+block's supply pins are on M9.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to
+reach their M4 supply pins, and an M8 and M9 mesh. Static IR drop is at most
+3% of the supply on each rail, at the typical corner, with 2 mW for each
+group-table macro and 1 mW for each pool macro on top of the cells' own
+power from the workload run. The drop is computed with the block fed at the
+chip's bump sites over it, not along whole straps. The 3% is the block's
+share; the chip's own drop from its bumps to the block's pins comes on top.
+
+Timing budgets
+--------------
+
+At SS, with 3% setup uncertainty, 5% OCV on cells and nets and 10% on the
+typical-only SRAM views, every stage must close at 1.0 ns with scan
+flip-flops and clock gates in. The longest paths are the S6 popcounts
+(about 0.53 ns in SLVT and 0.65 ns in LVT for a 64-input tree before
+wires), the S5 add and compare (about 0.45 ns from local registers) and the
+SRAM read into the bank mux (about 0.45 ns). The popcounts may use SLVT
+cells, within the limit of 28% SLVT cells.
+
+The credit-return input has 0.42 ns of the cycle after its 0.55 ns budget,
+so its first register sits at the north pins. Registers on port paths must
+be clocked within 50 ps (5% of the period) of the mean clock arrival.

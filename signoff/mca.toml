@@ -1,0 +1,44 @@
+# mca sign-off configuration
+include = "signoff/mca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/mca/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mca/base/6_final.odb"
+gds = "build/flow/results/asap7/mca/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mca_shift.sdc"]
+
+# group table, bitmap words
+[[macro]]
+name = "fakeram_256x64"
+
+# group table, check bits, pointer and profile
+[[macro]]
+name = "fakeram7_256x34"
+
+# pool words; the kit ships only an empty model for this one
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset synchronizers in each domain"
+
+[power]
+workload = "test=workload"
