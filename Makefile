@@ -1,0 +1,24 @@
+# mca build and test
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/mca.toml
+
+.PHONY: test bench lint function signoff-early clean-flow
+
+# Continuous-integration test: lock, design, bench and mutants, then the flow
+# through global placement with its own checks and the early sign-off run
+test: function flow-ci
+
+# Quick bench run in Verilator, every test
+bench:
+	tb/run.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mca \
+		$(shell jq -r '.files[]' design.json) build/tb/kit/asap7_cells.v \
+		build/tb/kit/fakeram_256x64.v build/tb/kit/fakeram7_256x34.v tb/models/fakeram7_128x64.v
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+include flow/flow.mk

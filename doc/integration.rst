@@ -1,0 +1,109 @@
+mca integration notes
+=====================
+
+These notes are for the chip team that places ``mca`` once in each of the
+sixteen ingress pipes. The ports and registers are specified in the interface
+document.
+
+Pin order
+---------
+
+Pins are on M4 (west and east edges) and M5 (north and south edges). Within
+each edge they are placed in the order below, buses from bit 0 upward, and
+spread over the stretch of the edge that the SRAMs leave free. The pin
+placement script of the flow implements exactly this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - edge
+     - direction
+     - order
+   * - west
+     - south to north
+     - ``core_rst_n``, ``in_ready``, ``in_valid``, ``in_desc[0]`` to
+       ``in_desc[31]``, ``core_clk``, ``in_desc[32]`` to ``in_desc[63]``
+   * - east
+     - south to north
+     - ``pool_req_valid``, ``pool_req_idx[0:6]``, ``pool_req_ready``,
+       ``pool_rsp_valid``, ``pool_rsp_err``, ``pool_rsp_group[0:10]``,
+       ``pool_rsp_ptr[0:15]``, ``pool_rsp_bitmap[0:63]``, ``out_ready``,
+       ``out_valid``, ``out_ptr[0:15]``, ``out_desc[0:63]``,
+       ``out_bitmap[0:63]``
+   * - north
+     - west to east
+     - ``crd_valid``, ``crd_dest[0:5]``, ``crd_amount[0:8]``, ``crd_ready``,
+       ``deq_valid``, ``deq_dest[0:5]``, ``deq_amount[0:8]``, ``deq_ready``
+   * - south
+     - west to east
+     - ``fab_rst_n``, ``fab_clk``, ``ahb_hsel``, ``ahb_htrans[0:1]``,
+       ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_hready``,
+       ``ahb_haddr[0:15]``, ``ahb_hwdata[0:31]``, ``ahb_hrdata[0:31]``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``scan_en``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+
+Every input is timed against a ``BUFx2`` driver and every output into a 5
+fF load. The port budgets are those of the specification: the descriptor
+input 0.40 ns, the dequeue and pool request 0.45 ns, the credit return 0.55
+ns, the descriptor output, pool response, ``out_ready`` and the north readies
+0.45 ns, ``in_ready`` 0.40 ns, and the AHB ports 0.8 ns of the fabric cycle.
+These are the delays outside the block, counted from the mean clock arrival
+at the block's port registers.
+
+Resets
+------
+
+``core_rst_n`` resets the whole core clock domain of the block. The link
+partners on ``core_clk`` (the descriptor source and sink, the credit source,
+the VOQ and the replication engine) must be reset with it, because the block
+restarts credit and depth at zero and frees every pool entry. The credit
+source and the VOQ must send nothing while ``crd_ready`` or ``deq_ready`` is
+low. Either may leave its own reset earlier than the block; an update sent
+before the ready rises would be lost for good.
+
+``fab_rst_n`` resets only the AHB-Lite slave. It can be applied at any time,
+with traffic running.
+
+Both resets assert asynchronously and are released inside the block through
+its own synchronizers. The raw ``fab_rst_n`` pin also holds
+``ahb_hreadyout`` high while it is low, as AHB-Lite requires.
+
+After reset every admission profile is zero, so every packet is dropped
+until software writes the profiles. Software must write every group of the
+table that traffic uses, because the table is not cleared by any reset.
+
+Replication engine and pool
+---------------------------
+
+The replication engine reads a pruned packet's entry on the pool link after
+it has received the descriptor that names it, and each read frees the entry.
+Responses come in request order, at least 3 cycles after the request, with
+no back-pressure. The pool has 128 entries and a single port, and a pruned
+packet's write has priority over reads. The block therefore sustains one
+descriptor per cycle only while at most half of the packets are pruned and
+the engine reads each entry soon after its descriptor leaves. Beyond that
+the pool fills and ``in_ready`` falls; no packet is dropped for lack of an
+entry.
+
+Clocks
+------
+
+``core_clk`` is 1.0 GHz and ``fab_clk`` 500 MHz, asynchronous to each other.
+In scan shift mode both clock ports carry the 100 MHz scan clock and
+``scan_en`` is 1. In functional mode ``scan_en`` must be tied to 0.
+
+Power
+-----
+
+The block's supply pins are on M9. The block's own static IR drop is held to
+3% of the supply with the block fed at the chip's bump sites over it. The
+chip's drop from the bumps to the block comes on top of this share.
+
+Keep-out
+--------
+
+A 20 x 20 um area, centered 40% in from the west edge and 60% up from the
+south edge, holds no cells and no wiring on M1 to M7. It is reserved for the
+chip's process and thermal monitor. The block's M8 and M9 power mesh crosses
+it.
