@@ -857,7 +857,7 @@ module mca_tb;
     tick(4);
   endtask
 
-  task automatic wait_idle();
+  task automatic wait_idle(int rest = 32);
     int guard;
     guard = 0;
     forever begin
@@ -872,7 +872,7 @@ module mca_tb;
         finish_bench();
       end
     end
-    tick(32);
+    tick(rest);
   endtask
 
   task automatic wait_out_drained();
@@ -914,6 +914,41 @@ module mca_tb;
 
   task automatic read_entry(int e);
     reader_extra.push_back(e);
+  endtask
+
+  // Split an amount into returns or dequeues of varied size
+  task automatic return_in_parts(int d, int amount);
+    while (amount > 0) begin
+      int part;
+      part = urange(300, 511);
+      if (part > amount) part = amount;
+      push_return(d, part);
+      amount -= part;
+    end
+  endtask
+
+  task automatic dequeue_in_parts(int d, int amount);
+    while (amount > 0) begin
+      int part;
+      part = urange(300, 511);
+      if (part > amount) part = amount;
+      push_dequeue(d, part);
+      amount -= part;
+    end
+  endtask
+
+  function automatic int length_of_cost(int k);
+    if (k <= 1) return urange(0, 64);
+    return urange(64 * (k - 1) + 1, (k >= 256) ? 16383 : 64 * k);
+  endfunction
+
+  // Send a descriptor with one return or dequeue sampled o edges after its accept (o from -1)
+  task automatic send_with_update(logic [63:0] desc, bit is_return, int d, int amount, int o);
+    tick(1);
+    send(desc);
+    tick(1 + o);
+    if (is_return) push_return(d, amount);
+    else push_dequeue(d, amount);
   endtask
 
   // Configuration
@@ -986,6 +1021,138 @@ module mca_tb;
       for (int d = 0; d < model.num_dest; d++) begin
         reg_check('h400 + 4 * d);
         reg_check('h500 + 4 * d);
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] every_destination();
+    return (model.num_dest >= 64) ? '1 : ((64'd1 << model.num_dest) - 1);
+  endfunction
+
+  // Credit of every destination on either side of k + F, one return per round in the check window
+  task automatic credit_margins();
+    int n;
+    int target;
+    n = model.num_dest;
+    write_profile(6, 0, 16383, 1);
+    write_group(160, every_destination(), 16'h1600, 6);
+    target = 300;
+    for (int d = 0; d < n; d++) if (model.credit[d] > target) target = model.credit[d];
+    for (int r = 0; r < n + 3; r++) begin
+      int k;
+      int e;
+      int amount;
+      int room;
+      int o;
+      bit pass [64];
+      int want [64];
+      k = urange(1, 256);
+      e = (r < n) ? r : urange(0, n - 1);
+      if (r < n) begin
+        target += urange(1, 124000 / n);
+        if (target > 65000) target = 65000;
+      end else begin
+        target = 65535;
+      end
+      for (int d = 0; d < n; d++) begin
+        pass[d] = chance(50);
+        want[d] = pass[d] ? target : target - 1;
+      end
+
+      // pick the late return of e, which saturates the sum in the last rounds
+      room = want[e] - model.credit[e];
+      if (target == 65535 && pass[e]) begin
+        int spare;
+        spare = urange(0, (room < 400) ? room : 400);
+        amount = urange(spare + 1, 511);
+        room = room - spare;
+      end else begin
+        amount = urange(1, 511);
+        if (amount > room) amount = room;
+        room = room - amount;
+      end
+
+      // bring every credit to its value, and keep the depths low with dequeues
+      for (int d = 0; d < n; d++) begin
+        if (d == e) return_in_parts(d, room);
+        else return_in_parts(d, want[d] - model.credit[d]);
+        if (target == 65535 && pass[d] && d != e) push_return(d, urange(0, 511));
+        if (model.depth[d] != 0) push_dequeue(d, urange(0, (model.depth[d] < 511) ? model.depth[d] : 511));
+      end
+      wait_returns();
+      reg_write('h100 + 16 * 6, 32'(target - k));
+
+      o = (r % 3 == 2) ? urange(-1, 3) : 4;
+      send_with_update(make_desc(160, length_of_cost(k), urange(0, 7)), 1, e, amount, o);
+      wait_idle(4);
+      if (last_crd_edge - last_accept_edge != o)
+        fail($sformatf("bench: return landed %0d edges from the accept, meant %0d", last_crd_edge - last_accept_edge, o));
+      for (int d = 0; d < n; d++) begin
+        int planned;
+        planned = pass[d] ? want[d] - k : want[d];
+        if (model.credit[d] != planned)
+          fail($sformatf("bench: credit round %0d left destination %0d at %0d, planned %0d", r, d, model.credit[d], planned));
+      end
+    end
+  endtask
+
+  // Depth of every destination on either side of L - k, one dequeue per round in the check window
+  task automatic depth_margins();
+    int n;
+    int level;
+    n = model.num_dest;
+    write_profile(6, 0, 16383, 1);
+    write_profile(7, 0, 0, 1);
+    write_group(161, every_destination(), 16'h1610, 7);
+    for (int r = 0; r < n; r++) begin
+      int k;
+      int low;
+      int raise;
+      int amount;
+      int o;
+      bit pass [64];
+      int want [64];
+      k = urange(1, 256);
+      level = (15000 * r) / n + urange(0, 500) + urange(-1500, 1500);
+      if (level < 0) level = 0;
+      if (level > 15800) level = 15800;
+
+      // raise every depth above the level with descriptors to all
+      low = 16383;
+      for (int d = 0; d < n; d++) if (model.depth[d] < low) low = model.depth[d];
+      raise = level + 2 - low;
+      while (raise > 0) begin
+        int part;
+        part = (raise > 256) ? 256 : raise;
+        send(make_desc(160, length_of_cost(part), urange(0, 7)));
+        raise -= part;
+      end
+      wait_out_drained();
+
+      // dequeue every depth to the level or one above, topping the credits up meanwhile
+      for (int d = 0; d < n; d++) begin
+        pass[d] = chance(50);
+        want[d] = pass[d] ? level : level + 1;
+      end
+      amount = urange(1, 511);
+      if (amount > model.depth[r] - want[r]) amount = model.depth[r] - want[r];
+      for (int d = 0; d < n; d++) begin
+        dequeue_in_parts(d, model.depth[d] - want[d] - ((d == r) ? amount : 0));
+        push_return(d, urange(0, 511));
+      end
+      wait_returns();
+      reg_write('h104 + 16 * 7, 32'(level + k));
+
+      o = (r % 3 == 2) ? urange(-1, 3) : 4;
+      send_with_update(make_desc(161, length_of_cost(k), urange(0, 7)), 0, r, amount, o);
+      wait_idle(4);
+      if (last_deq_edge - last_accept_edge != o)
+        fail($sformatf("bench: dequeue landed %0d edges from the accept, meant %0d", last_deq_edge - last_accept_edge, o));
+      for (int d = 0; d < n; d++) begin
+        int planned;
+        planned = pass[d] ? want[d] + k : want[d];
+        if (model.depth[d] != planned)
+          fail($sformatf("bench: depth round %0d left destination %0d at %0d, planned %0d", r, d, model.depth[d], planned));
       end
     end
   endtask
@@ -1247,6 +1414,13 @@ module mca_tb;
     stop_traffic();
     returns_on = 1;
     audit(1);
+
+    note("credit of every destination on its admission margin");
+    credit_margins();
+
+    note("depth of every destination on its admission margin");
+    depth_margins();
+    audit(1);
   endtask
 
   // Consecutive pruned packets and reuse of freed pool entries
@@ -1361,6 +1535,61 @@ module mca_tb;
     audit(1);
   endtask
 
+  // Write one pool entry with the given injection, holding the reader until a batch is done
+  int pool_cases = 0;
+  int pool_batch = 0;
+
+  task automatic pool_injected(logic [31:0] check, logic [31:0] data);
+    if (pool_batch == 0) begin
+      reader_hold = 1;
+      reg_write('h0C, 2);
+    end
+    if (check !== model.inj_check) reg_write('h10, check);
+    if (data !== model.inj_data) reg_write('h14, data);
+    send(make_desc(520, urange(0, 64), pool_cases % 8));
+    wait_out_drained();
+    pool_cases++;
+    pool_batch++;
+    if (pool_batch == 16) pool_release();
+  endtask
+
+  task automatic pool_release();
+    if (pool_batch == 0) return;
+    reg_write('h0C, 0);
+    reader_hold = 0;
+    wait_idle();
+    pool_batch = 0;
+  endtask
+
+  // Write groups under every pair of table check bits, then read and look each up
+  task automatic table_check_pairs();
+    int groups [$];
+    int g;
+    g = 540;
+    reg_write('h14, 0);
+    reg_write('h80, 32'h0000_00A5);
+    reg_write('h84, 32'h0);
+    reg_write('h88, 32'h1_5400);
+    reg_write('h0C, 1);
+    for (int i = 0; i < 14; i++) begin
+      for (int j = i + 1; j < 14; j++) begin
+        if ((i < 8) != (j < 8)) continue;
+        reg_write('h10, (32'd1 << i) | (32'd1 << j));
+        reg_write('h8C, 32'h8000_0000 | 32'(g));
+        groups.push_back(g);
+        g++;
+      end
+    end
+    reg_write('h0C, 0);
+    reg_write('h10, 0);
+    foreach (groups[i]) begin
+      reg_write('h8C, 32'(groups[i]));
+      reg_check('h88);
+      send(make_desc(groups[i], 64, i % 8));
+    end
+    wait_idle();
+  endtask
+
   // ECC through the injection registers, table and pool
   task automatic test_ecc();
     int unsigned table_check [13];
@@ -1369,6 +1598,7 @@ module mca_tb;
     int unsigned pool_data [11];
     int unsigned pool_ctrl [11];
     int z;
+    int responses_before;
     table_check = '{32'h0000, 32'h0000, 32'h0000, 32'h0008, 32'h0000, 32'h0000, 32'h2000,
                     32'h4000, 32'h0001, 32'h0003, 32'h0100, 32'h0600, 32'h6000};
     table_data = '{32'h0000, 32'h0045, 32'h007F, 32'h0000, 32'h2300, 32'h3300, 32'h0000,
@@ -1428,6 +1658,22 @@ module mca_tb;
       wait_idle();
     end
     if (model.stat_pruned < 22) fail("bench: pool cases were not pruned");
+
+    note("pool words with one and two inverted check bits, every pair");
+    pool_cases = 0;
+    responses_before = model.stat_responses;
+    for (int i = 0; i < 15; i++) pool_injected(32'd1 << i, 0);
+    for (int i = 0; i < 8; i++) for (int j = i + 1; j < 8; j++) pool_injected((32'd1 << i) | (32'd1 << j), 0);
+    for (int i = 8; i < 15; i++) for (int j = i + 1; j < 15; j++) pool_injected((32'd1 << i) | (32'd1 << j), 0);
+
+    note("pool words with a data bit and a check bit inverted");
+    for (int i = 0; i < 8; i++) pool_injected(32'd1 << i, 32'h40 | 32'(urange(0, 63)));
+    for (int i = 8; i < 15; i++) pool_injected(32'd1 << i, 32'h2000 | (32'(urange(0, 26)) << 8));
+    pool_release();
+    if (model.stat_responses - responses_before != pool_cases) fail("bench: pool cases were not all read back");
+
+    note("table words with two inverted check bits, every pair");
+    table_check_pairs();
     audit(1);
   endtask
 
@@ -1678,7 +1924,10 @@ module mca_tb;
     low_start = in_ready_low_total;
     slot_start = table_slot_total;
     table_cmds = 0;
+    idle_garbage = 1;
     for (int r = 0; r < 3; r++) begin
+      // leave gaps with garbage on the idle inputs in the later rounds
+      src_idle_pct = 30 * r;
       for (int i = 0; i < 8; i++) begin
         int d;
         d = urange(0, model.num_dest - 1);
@@ -1707,15 +1956,71 @@ module mca_tb;
     if (in_ready_low_total - low_start != longint'(table_cmds) || table_slot_total - slot_start != longint'(table_cmds))
       fail($sformatf("in_ready low for %0d cycles and %0d table slots for %0d table accesses",
                      in_ready_low_total - low_start, table_slot_total - slot_start, table_cmds));
+    src_idle_pct = 0;
     for (int r = 0; r < 3; r++) traffic_groups.push_back(720 + r);
     tick(400);
     stop_traffic();
     audit(1);
 
-    note("counters cleared by writes");
-    for (int i = 0; i < 16; i++) reg_write('h40 + 4 * i, 32'hFFFF_FFFF);
-    reg_write('h08, 0);
+    counter_clears();
+  endtask
+
+  // Set every drop counter, the corrected count and dequeue errors, then clear each by its own write
+  task automatic counter_clears();
+    logic [31:0] mask;
+    note("every drop reason and class, a corrected lookup and dequeue errors");
+    write_profile(8, 0, 16383, 60);
+    write_group(740, 64'h3, 16'h7400, 8);
+    reg_write('h10, 32'h0081);
+    reg_write('h0C, 1);
+    write_group(741, 64'h3, 16'h7410, 1);
+    reg_write('h10, 32'h0);
+    reg_write('h14, 32'h0045);
+    write_group(742, 64'h3, 16'h7420, 1);
+    reg_write('h0C, 0);
+    reg_write('h14, 0);
+    for (int tc = 0; tc < 8; tc++) begin
+      send(make_desc(740, 64, tc));
+      send(make_desc(741, 64, tc));
+      send(make_desc(742, 64, tc));
+    end
+    wait_idle();
+    for (int d = 0; d < model.num_dest; d++) if (model.depth[d] < 511) push_dequeue(d, urange(model.depth[d] + 1, 511));
+    wait_returns();
     audit(0);
+    for (int i = 0; i < 16; i++) if (model.drop_count[i] == 0) fail($sformatf("bench: DROP[%0d] is zero before its clear", i));
+    if (model.corr_count == 0 || model.deq_error[31:0] == 0 || model.deq_error[63:32] == 0)
+      fail("bench: CORR_COUNT or a DEQ_ERR word is zero before its clear");
+
+    note("drop counters cleared one at a time");
+    for (int i = 0; i < 16; i++) begin
+      int address;
+      address = 'h40 + 4 * ((7 * i + 3) % 16);
+      reg_write(address, (i % 3 == 0) ? 32'h0 : (i % 3 == 1) ? 32'hFFFF_FFFF : rand32());
+      reg_check(address);
+      reg_check('h40 + 4 * ((7 * i + 10) % 16));
+    end
+
+    note("corrected count and dequeue errors cleared");
+    reg_write('h08, rand32());
+    reg_check('h08);
+    reg_write('h18, 0);
+    reg_write('h1C, 0);
+    reg_check('h18);
+    reg_check('h1C);
+    mask = rand32();
+    reg_write('h18, mask);
+    reg_check('h18);
+    reg_write('h18, ~mask);
+    reg_check('h18);
+    mask = rand32();
+    reg_write('h1C, mask);
+    reg_check('h1C);
+    reg_write('h1C, ~mask);
+    reg_check('h1C);
+    audit(0);
+    if (model.corr_count != 0 || model.deq_error != 0) fail("bench: a counter is still set after its clear");
+    for (int i = 0; i < 16; i++) if (model.drop_count[i] != 0) fail($sformatf("bench: DROP[%0d] still set after its clear", i));
   endtask
 
   // Core reset alone in mid-traffic, the link partners reset with it
