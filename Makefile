@@ -19,6 +19,6 @@ lint:
 		build/tb/kit/fakeram_256x64.v build/tb/kit/fakeram7_256x34.v tb/models/fakeram7_128x64.v
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk

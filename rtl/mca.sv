@@ -3,7 +3,7 @@
 `default_nettype none
 
 module mca #(
-  parameter int NUM_DEST = 64
+  parameter int NUM_DEST = 48
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

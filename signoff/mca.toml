@@ -15,6 +15,23 @@ sdc = ["constraints/mca_func.sdc"]
 name = "shift"
 sdc = ["constraints/mca_shift.sdc"]
 
+# north-edge readies, added to the plan's ports; timed like the other core outputs
+[[timing.port]]
+name = ["crd_ready", "deq_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# scan ports in functional mode, where scan_en holds them idle
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
 # group table, bitmap words
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,74 @@
+# mca implementation flow, synthesis through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_BUILD := build/flow
+FLOW_THREADS := 8
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/mca/base
+CELL_LISTS := $(FLOW_BUILD)/cells
+FLOW_MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_128x64
+
+# DFFHQx4 is on the approved list but has no scan twin, so synthesis must not map to it
+FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
+
+# ORFS, with the platform's don't-use list replaced on the command line
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: cells synth floorplan place check-floorplan audit early flow-ci
+
+cells: $(CELL_LISTS)/approved.txt
+
+$(CELL_LISTS)/approved.txt: scripts/cell_list.tcl $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*.lib*)
+	@echo "flow: approved cell list"
+	@tclsh scripts/cell_list.tcl $(FLOW_HOME)/platforms/asap7 $(CELL_LISTS) $(FLOW_MACROS)
+
+synth: cells
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
+	@$(ORFS) synth
+
+floorplan: synth
+	@echo "flow: floorplan"
+	@$(ORFS) floorplan
+
+place: floorplan
+	@echo "flow: placement"
+	@$(ORFS) place
+	@$(MAKE) --no-print-directory $(FLOW_BUILD)/place.checked
+
+# Report and check a placement once, and again when it or its constraints change
+$(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(wildcard constraints/*.sdc) \
+		flow/place_report.tcl flow/place_image.tcl flow/check_placed.tcl
+	@echo "flow: placement report"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report
+	@echo "flow: layout picture"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_image \
+		FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/mca_place.png
+	@echo "flow: placed design check, functional mode"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func
+	@echo "flow: constraint check, shift mode"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift \
+		CHECK_SDC=$(CURDIR)/constraints/mca_shift.sdc CHECK_MATCHING_ONLY=1
+	@touch $@
+
+check-floorplan: place
+	@echo "flow: floorplan check"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# Audit every netlist and database that exists, synthesis and placement at least
+audit: place
+	@echo "flow: cell audit"
+	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \
+	AUDIT_FILES="$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/3_place.odb \
+		$(wildcard $(addprefix $(FLOW_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb 6_final.v))" \
+		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/audit_cells.tcl
+
+early: place
+	@echo "flow: early sign-off run on the placed design"
+	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
+
+flow-ci: place check-floorplan audit early
