@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/mca.toml
 
-.PHONY: test bench lint function signoff-early clean-flow
+.PHONY: test bench lint function picture
 
 # Continuous-integration test: lock, design, bench and mutants, then the flow
 # through global placement with its own checks and the early sign-off run
@@ -22,3 +22,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
+
+# Small copy of the placed layout picture for the README (ImageMagick)
+picture: build/flow/place.checked
+	convert build/flow/mca_place.png -resize 700x -colors 16 PNG8:runs/mca_place.png

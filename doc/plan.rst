@@ -265,43 +265,65 @@ of each other. A chain changes clock domain only through a lockup latch.
 Size
 ----
 
+The plan estimated 54,000 cells at 64 destinations before clock tree and
+repair buffers, about 600 gates for each destination slice. The first
+synthesis on the approved cell list, with the flow's delay-driven mapping,
+measured more:
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 30 20 20 30
 
-   * - unit
-     - cells, estimate
-   * - 64 destination slices, 33 flip-flops and about 600 gates each
-     - 40,000
-   * - table path, ECC, profiles
-     - 3,500
-   * - admission loop
-     - 1,500
-   * - output queue (1,728 flip-flops)
-     - 3,500
-   * - pool
-     - 2,000
-   * - AHB, bridge, registers, counters
-     - 3,500
-   * - total before clock tree and repair buffers
-     - 54,000
+   * - ``NUM_DEST``
+     - synthesized
+     - placed
+     - cell area placed, um\ :sup:`2`
+   * - 64
+     - 79,548
+     - 82,746
+     - 9,294
+   * - 48
+     - 66,681
+     - 69,036
+     - 7,804
 
-The target is about 48,000 placed cells in the final layout, without fill,
-decap or taps. ``NUM_DEST`` (48 to 64) is the one size parameter. It is set
-after the first synthesis from the synthesized count plus the buffer share
-measured at the first placement, so that the placed count comes nearest
-48,000, and it is checked again after the first full pass. At the estimate
-above it lands near the bottom of its range. The runs record gives the
-arithmetic.
+Each destination costs about 804 synthesized cells, and the rest of the
+block about 28,100. Placement adds 3.5 to 4.0% in buffers. A placed count of
+48,000 would need about 22 destinations, which is outside the accepted range
+of 48 to 64, so ``NUM_DEST`` is 48, the nearest size. The planned size is
+therefore corrected to about 69,000 placed cells, before clock tree and hold
+buffers. This is below the ceiling of 96,000, and the synthesized count is
+well inside the 1.5-times bound of the size check. The runs record gives
+the runs behind these figures.
+
+Approved cell list
+------------------
+
+The approved list is made at build time from the installed Liberty files of
+the regular, low and super-low threshold libraries at all three corners.
+It removes every cell with an ``xp33`` drive, every NAND4 and NOR4, every
+AOI or OAI cell with a leg of three inputs (the digits of the name give the
+legs, so AOI321 and OAI31 go and AOI221 stays), and every SLVT flip-flop,
+latch and clock gate. The script cross-checks each name against the cell's
+Liberty function and stops if they disagree. ``DFFHQx4`` stays on the list,
+but synthesis may not use it, because it has no scan twin. The removed
+cells are passed as don't-use to synthesis and to every repair step. An
+audit reads each netlist and database, fails on any instance off the list,
+fill and taps included, and reports the SLVT share against the limit of 28%.
 
 Floorplan
 ---------
 
-The macros take 9,340 um\ :sup:`2`: eight 256x64 (16.72 x 42.0 um), eight
-256x34 (8.93 x 42.0 um) and two 128x64 (16.72 x 21.6 um). With about 6,000
-um\ :sup:`2` of cells, a utilization of 52% needs a core of about 29,500
-um\ :sup:`2`, which at 1.4 to 1 is about 206 x 147 um. The outline is fixed
-at RTL freeze from the measured cell area.
+The macros take 9,341 um\ :sup:`2`: eight 256x64 (16.72 x 42.0 um), eight
+256x34 (8.93 x 42.0 um) and two 128x64 (16.72 x 21.6 um). The placed design
+at ``NUM_DEST`` = 48 holds about 7,835 um\ :sup:`2` of cells and 157
+um\ :sup:`2` of taps, 17,333 um\ :sup:`2` in all. At 52% that needs a core
+of 33,330 um\ :sup:`2`, or 216.0 x 154.3 um at 1.4 to 1. The height is
+rounded to 71 multiples of 2.16 um, 153.36 um, so that the rows are whole
+and a macro flush with the top edge sits on the M4 tracks. The width is 1.4
+times that on the site grid, 214.704 um. The placed design then fills 52.6%
+of the core. The die adds a margin of 2.16 um on every side. The outline is
+fixed at RTL freeze.
 
 The keep-out for the chip's process and thermal monitor is 20 x 20 um,
 centered 40% in from the west edge and 60% up from the south edge, near x 72
@@ -336,8 +358,13 @@ block's supply pins are on M9.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to
-reach their M4 supply pins, and an M8 and M9 mesh. Static IR drop is at most
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M5 straps
+over the macros at 2.7 um to reach their M4 supply pins, and an M8 and M9
+mesh of 1.6 um straps at 21.6 um. pdngen can't stack vias from M6 to M8
+alone, so a 0.544 um M7 strap runs under each M9 strap, which takes about
+5% of the M7 tracks. The vias from M6 to M8 are cut at a 78 nm pitch and
+those from M8 to M9 at 114 nm, because the default arrays break the via
+spacing rules. No grid shape below M8 enters the keep-out. Static IR drop is at most
 3% of the supply on each rail, at the typical corner, with 2 mW for each
 group-table macro and 1 mW for each pool macro on top of the cells' own
 power from the workload run. The drop is computed with the block fed at the

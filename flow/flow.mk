@@ -42,9 +42,11 @@ place: floorplan
 
 # Report and check a placement once, and again when it or its constraints change
 $(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(wildcard constraints/*.sdc) \
-		flow/place_report.tcl flow/place_image.tcl flow/check_placed.tcl
+		flow/place_report.tcl flow/stage_paths.tcl flow/place_image.tcl flow/check_placed.tcl
 	@echo "flow: placement report"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report
+	@echo "flow: worst path of each critical stage"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_paths.tcl RUN_LOG_NAME_STEM=3_stage_paths
 	@echo "flow: layout picture"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_image \
 		FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/mca_place.png

@@ -46,8 +46,8 @@ module mca_admit (
 );
 
   // Count the set bits of a word: four-bit counts from a table, then a
-  // Balanced tree of adders. The table keeps synthesis from merging the
-  // Whole tree into one long multi-operand sum.
+  // balanced tree of adders. The table keeps synthesis from merging the
+  // whole tree into one long multi-operand sum.
   function automatic logic [2:0] count4(input logic [3:0] bits);
     case (bits)
       4'b0000:                            return 3'd0;
@@ -120,7 +120,7 @@ module mca_admit (
   logic [2:0]  drop_tc_q;
 
   // Form the four limits in S4. Bit 0 of the index adds the cost of the
-  // Packet one ahead, bit 1 the cost of the packet two ahead.
+  // packet one ahead, bit 1 the cost of the packet two ahead.
   mca_icg u_s5_gate (
     .clk     (clk),
     .en      (s4_valid),
@@ -154,7 +154,7 @@ module mca_admit (
   assign depth_limits = s5_depth_limits_q;
 
   // Carry S5 while the slices form ok0 and ok1. A table error needs 127
-  // Destinations, so the loop never keeps that packet.
+  // destinations, so the loop never keeps that packet.
   mca_icg u_check_gate (
     .clk     (clk),
     .en      (rst | s5_valid),
@@ -188,7 +188,7 @@ module mca_admit (
   end
 
   // Close the admission loop. Both outcomes of the packet ahead are counted,
-  // And its registered keep picks one at the end of the cycle.
+  // and its registered keep picks one at the end of the cycle.
   logic [63:0] kept_pass;
   logic [63:0] dropped_pass;
   logic [6:0]  kept_count;

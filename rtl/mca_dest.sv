@@ -51,7 +51,7 @@ module mca_dest (
   assign depth_left = signed'({1'b0, depth_q}) - signed'({6'd0, deq});
 
   // Compare with the four limits. The top bit of a limit marks one that can
-  // Never pass, which keeps the saturation and the floor out of the compare.
+  // never pass, which keeps the saturation and the floor out of the compare.
   for (genvar j = 0; j < 4; j++) begin : g_check
     logic [16:0] credit_limit;
     logic [14:0] depth_limit;
@@ -65,7 +65,7 @@ module mca_dest (
   assign both_pass = credit_pass & depth_pass;
 
   // Charge beside the saturation and the floor, which select last. A charge
-  // Follows a passed check, so neither sum can wrap where it is selected.
+  // follows a passed check, so neither sum can wrap where it is selected.
   assign cost = charge & {9{admitted}};
   assign credit_charged = credit_q + {7'd0, ret} - {7'd0, cost};
   assign depth_charged = depth_q - {5'd0, deq} + {5'd0, cost};

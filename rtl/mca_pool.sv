@@ -32,7 +32,7 @@ module mca_pool (
 );
 
   // Find the first two free entries in a binary tree whose leaves, nodes 128
-  // To 255, are the entries
+  // to 255, are the entries
   function automatic logic [13:0] first_two(input logic [127:0] vec);
     logic       one [1:255];
     logic       two [1:255];
@@ -117,8 +117,8 @@ module mca_pool (
   logic [26:0]  fields_flip;
 
   // Take the first candidate unless the previous cycle took that entry. The
-  // Choice goes by index, because an entry freed below the candidates can
-  // Move the entry just taken to the second place.
+  // choice goes by index, because an entry freed below the candidates can
+  // move the entry just taken to the second place.
   assign alloc_entry = (last_alloc_q && first_free_q == last_entry_q) ? second_free_q : first_free_q;
 
   // Update the free vector and count

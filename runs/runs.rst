@@ -1,0 +1,68 @@
+mca runs
+========
+
+Each row is one run of the flow. Setup and hold are at the slow and fast
+corners with 5% derates and the specification's uncertainty. Before the
+clock tree they use ideal clocks and placement parasitics, so placed hold
+figures are not meaningful. Overflow and DRC count need global and detailed
+routing, which no run has reached yet. The record of each run that decided
+something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 9 11 11 10 9 7 13
+
+   * - run
+     - ``NUM_DEST``
+     - stage reached
+     - placed cells
+     - setup WNS, ns
+     - setup TNS, ns
+     - hold WNS, ns
+     - overflow
+     - DRC
+     - cell area, um\ :sup:`2`
+   * - trial64
+     - 64
+     - global placement
+     - 82,746
+     - -0.061
+     - -0.620
+     - -0.014
+     - not routed
+     - not routed
+     - 9,294
+   * - trial48_area
+     - 48
+     - global placement
+     - 79,433
+     - -0.027
+     - -0.056
+     - -0.014
+     - not routed
+     - not routed
+     - 7,885
+   * - trial48
+     - 48
+     - global placement
+     - 69,036
+     - -0.030
+     - -0.334
+     - -0.014
+     - not routed
+     - not routed
+     - 7,804
+   * - ci_051cd7c
+     - 48
+     - global placement
+     - 69,321
+     - -0.020
+     - -0.186
+     - -0.014
+     - not routed
+     - not routed
+     - 7,828
+
+Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
+``ci_051cd7c.rst``. The picture ``mca_place.png`` is a reduced copy of the
+flow's placement picture of ``ci_051cd7c``, made by ``make picture``.

@@ -1,0 +1,89 @@
+# mca
+
+`mca` is the multicast admission stage of one ingress pipe of a 9.6 Tb/s VOQ
+fabric switch. For each descriptor it looks up the replication group in eight
+banks of SRAM, checks every destination of the group against its credit and
+queue depth, prunes the overloaded destinations, keeps a pruned bitmap in a
+128-entry pool for the replication engine, charges the admitted destinations
+and forwards the descriptor, one per cycle at 1.0 GHz. It is written in
+SystemVerilog and implemented on ASAP7 with OpenROAD-flow-scripts, on a
+restricted, yield-approved cell list, with 18 SRAM macros.
+
+![placed layout](runs/mca_place.png)
+
+The design is **not signed off**. It has been taken through global placement
+at full size; clock tree, routing, GDS and the whole sign-off run are still
+to come. The figures below come from commit `051cd7c` and the runs named in
+the table (records in [runs/](runs/runs.rst)).
+
+## Targets and results
+
+| target | requirement | measured | source |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -19.5 ps, TNS -186 ps, placed, ideal clocks | run ci_051cd7c |
+| fabric clock | 500 MHz | setup WNS +100.4 ps, placed | run ci_051cd7c |
+| scan shift clock | 100 MHz | constraints checked to match objects only | run ci_051cd7c |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, signoff `bench` |
+| latency | at most 12 cycles | 9 cycles | bench, every run |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | signoff `bench` |
+| cell list | no instance off the approved list | audit passes on synthesized and placed netlists | `make audit`, run ci_051cd7c |
+| SLVT share | at most 28% | 23.0% synthesized, 15.3% placed | run ci_051cd7c |
+| placed cells | about 48,000 | 69,321 at `NUM_DEST` = 48, the nearest size (before clock tree) | runs trial48, ci_051cd7c |
+| utilization | 52% at RTL freeze | 52.6% | run ci_051cd7c |
+| outline | 1.4 to 1 | 214.704 x 153.36 um core | run ci_051cd7c |
+| keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_051cd7c |
+| pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_051cd7c |
+| signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; not routed yet | flow settings |
+| full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
+| IR drop | at most 3% per rail | not run | open |
+| port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_051cd7c |
+| coverage | 90% of lines and branches | 100% and 100% | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff `mutants` |
+
+## Building and testing
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
+(with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, `jq` and
+`tclsh`.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command of CI: `signoff run` of lock, design, bench and mutants, then the flow through global placement with the placed-design check, the floorplan check, the cell audit and `signoff run --early` on the placed database |
+| `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
+| `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
+| `make check-floorplan`, `make audit`, `make early` | the own checks and the early sign-off run |
+
+`build/` is a work folder and is not committed. A run of `make test` takes
+about 32 minutes (run ci_051cd7c).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (specification), the interface, the design review table and the integration notes |
+| `rtl/` | the RTL, one module per file, top `mca` |
+| `tb/` | the reference model, the testbench and the model of the pool SRAM |
+| `constraints/` | the SDC of each mode, `func` and `shift` |
+| `flow/` | flow settings and hooks: floorplan, pin order, power grid, scan swap, reports |
+| `scripts/` | the approved cell list and its audit, the floorplan check |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `tests/cases/` | bad inputs that the own checks are seen to fail on |
+| `runs/` | the table of runs, their records and the layout picture |
+
+## Open items and known weaknesses
+
+- Not yet built: scan stitching, clock tree, routing, fill, GDS, the power
+  and IR analysis, and a whole `signoff run` in both modes.
+- Setup misses by 19.5 ps at placement in the S5 slice check. Repair after the
+  clock tree has not run.
+- The placed cell count is 69,321 against the planned 48,000. Each
+  destination costs about 804 cells, so even the smallest accepted size
+  misses; the plan records the corrected size.
+- One mutant survives: a pipeline-stage clock-gate enable held on in the table
+  path. Nothing at the ports shows it, because every output is zero while its
+  valid is low.
+- The own scan shift simulation and the four-state Icarus reset simulation
+  are not written yet.
+- The power grid adds M7 straps under the M9 straps, which the plan does not
+  have, because pdngen can't stack vias from M6 to M8 alone.
