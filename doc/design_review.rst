@@ -27,7 +27,7 @@ First review
        read returns the second packet's bitmap, and the free count drifts.
      - Two candidates registered a cycle ahead, the first free entry and the
        next one (see S1 for the selection rule).
-     - ``test=prune_run``, which reads every entry back against the model
+     - ``test=prune``, which reads every entry back against the model
    * - R2
      - serious
      - A core reset alone in mid-traffic frees pool entries that the
@@ -75,14 +75,14 @@ First review
        dropped for a reason the requirements do not give.
      - Variable, in-order response latency; ``in_ready`` reserves a pool
        entry for every descriptor in flight; the sustained limit is stated.
-     - ``test=pool_full``, every packet pruned with a slow reader
+     - ``test=poolfull``, every packet pruned with a slow reader
    * - R8
      - moderate
      - A core reset pulse shorter than a ``fab_clk`` period was missed by a
        plain two-flop sampler, and the AHB access in flight hung.
      - The fabric domain sees the core reset through a reset synchronizer
        that asserts at once.
-     - ``test=core_pulse``
+     - ``test=short_reset``
    * - R9
      - moderate
      - Registers behind clock gates whose enables are 0 during reset get no
@@ -148,7 +148,7 @@ Second review
        second candidate because the previous packet allocated gives 5 twice.
      - The choice is by index: the first candidate unless it equals the
        entry just taken, else the second.
-     - ``test=prune_run``, with frees below the candidates
+     - ``test=prune``, with frees below the candidates
    * - S2
      - moderate
      - The credit source leaves its own reset a cycle before the block and
@@ -180,4 +180,4 @@ Second review
        so the response and state flip-flops can disagree.
      - Two more ``fab_clk`` flip-flops after the reset synchronizer before
        any fabric logic uses it.
-     - ``test=core_pulse``; signoff crossings
+     - ``test=short_reset``; signoff crossings

@@ -125,7 +125,8 @@ cannot complete.
      - out
      - 1
      - core
-     - the entry was free, or its data had an uncorrectable error
+     - the entry was free, or its data had an uncorrectable error; zero
+       while ``pool_rsp_valid`` is low
    * - ``crd_valid``
      - in
      - 1
@@ -282,7 +283,8 @@ Destination ``d`` of ``B`` passes when both hold::
 The sums are exact (no wrap). The passing set ``c`` has ``n`` members. The
 packet is dropped when ``n < max(M, 1)``, when either word of its group
 entry has an uncorrectable error, or when ``B`` has a bit set at or above
-``NUM_DEST``. Otherwise it is admitted to ``c``. When ``c`` differs from
+``NUM_DEST``. A packet dropped for a table error counts under the table
+error, whatever its count. Otherwise it is admitted to ``c``. When ``c`` differs from
 ``B`` the packet is pruned: ``c``, the original group and the pointer are
 written to a free pool entry, and the descriptor leaves with the pool flag
 set and the entry number in place of the group. A packet that is not pruned
@@ -304,7 +306,7 @@ both zero after a core reset. At every edge::
 
 where ``return``, ``dequeue`` and ``charge`` are the amounts applied to that
 destination at that edge, zero where there is none. A dequeue larger than the
-depth sets the destination's sticky dequeue error bit. The admission rule
+depth before that edge sets the destination's sticky dequeue error bit. The admission rule
 guarantees that ``credit`` never goes below the floor and ``depth`` never
 goes above the limit, so neither counter wraps.
 
@@ -347,7 +349,8 @@ A request is accepted at an edge where ``pool_req_valid`` and
 ``pool_req_ready`` are high. ``pool_req_ready`` is high when the two-entry
 request buffer has room, and is forced low while the core logic is in reset.
 Each accepted request gets exactly one response, with ``pool_rsp_valid`` high
-for one cycle, in request order, at least 3 edges after the accept. The read
+for one cycle, in request order. For a request accepted at edge *r*,
+``pool_rsp_valid`` rises at edge *r* + 3 at the earliest. The read
 frees the entry.
 
 The single pool port serves writes of pruned packets first, so under
@@ -495,11 +498,12 @@ are cleared by a core reset. Fields not listed read as zero and ignore writes.
    * - ``0x0400 + 4d``
      - ``CREDIT[d]``
      - R
-     - ``[15:0]`` credit of destination ``d``, 0 to 63
+     - ``[15:0]`` credit of destination ``d``, 0 to 63; zero at or above
+       ``NUM_DEST``
    * - ``0x0500 + 4d``
      - ``DEPTH[d]``
      - R
-     - ``[13:0]`` depth of destination ``d``
+     - ``[13:0]`` depth of destination ``d``; zero at or above ``NUM_DEST``
 
 After a core reset every profile is zero, so every packet is dropped (its
 depth check fails) until software writes the limits. The group table is not
