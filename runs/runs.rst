@@ -66,3 +66,10 @@ something is in the file named in the last column.
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
 ``ci_051cd7c.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_051cd7c``, made by ``make picture``.
+
+Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
+(``--only lock,design,bench,coverage,mutants`` on commit ``8926b32``) passed
+all five checks: 11 bench runs in 2.3 s of simulation, 100% of lines and of
+branches, 29 of 30 mutants and 20 of 20 control mutants caught. The one
+survivor, a clock-gate enable of the table path held on, changes nothing at
+the ports.
