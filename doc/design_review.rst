@@ -88,7 +88,8 @@ First review
      - Registers behind clock gates whose enables are 0 during reset get no
        edge, so their synchronous reset never acts.
      - The synchronized reset is part of every such gate's enable.
-     - four-state Icarus run of the reset (own script, not built yet)
+     - ``tests/xreset.sh``, a four-state Icarus run of the reset with a
+       strict clock-gate model
    * - R10
      - moderate
      - Ready and valid outputs forced low from the raw reset pin break the

@@ -123,7 +123,10 @@ module mca_pool (
 
   // Update the free vector and count
   assign alloc_mask = {127'd0, alloc} << alloc_entry;
-  assign release_mask = {127'd0, entry_release} << req_head_q;
+  // Gate the release mask by its enable. The head pointer has no reset, and a
+  // shift by an unknown amount would make the whole free vector unknown in a
+  // four-state simulation after reset.
+  assign release_mask = entry_release ? (128'd1 << req_head_q) : 128'd0;
   assign free_next = free_count_q - {7'd0, alloc} + {7'd0, entry_release};
 
   mca_icg u_free_gate (

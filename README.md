@@ -34,6 +34,7 @@ the table (records in [runs/](runs/runs.rst)).
 | keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_051cd7c |
 | pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_051cd7c |
 | signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; not routed yet | flow settings |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | `make xreset` |
 | full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
 | IR drop | at most 3% per rail | not run | open |
 | port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_051cd7c |
@@ -51,6 +52,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 |---|---|
 | `make test` | the test command of CI: `signoff run` of lock, design, bench and mutants, then the flow through global placement with the placed-design check, the floorplan check, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
+| `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make audit`, `make early` | the own checks and the early sign-off run |
 
@@ -83,7 +85,10 @@ about 32 minutes (run ci_051cd7c).
 - One mutant survives: a pipeline-stage clock-gate enable held on in the table
   path. Nothing at the ports shows it, because every output is zero while its
   valid is low.
-- The own scan shift simulation and the four-state Icarus reset simulation
-  are not written yet.
+- The own scan shift simulation is not written yet. The four-state reset
+  simulation (`tests/xreset.sh`) runs one reset sequence, both resets from
+  time 0, and its strict clock-gate model missed 3 of 12 gates whose enable
+  lacked the reset in a trial; plain four-state RTL simulation hides such a
+  gate, because an unknown gated clock acts as an edge.
 - The power grid adds M7 straps under the M9 straps, which the plan does not
   have, because pdngen can't stack vias from M6 to M8 alone.
