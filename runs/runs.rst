@@ -62,9 +62,19 @@ something is in the file named in the last column.
      - not routed
      - not routed
      - 7,828
+   * - grt_051cd7c
+     - 48
+     - global route
+     - not counted
+     - -0.068
+     - -1.257
+     - 0 violations
+     - 0
+     - not routed
+     - not measured
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
-``ci_051cd7c.rst``. The picture ``mca_place.png`` is a reduced copy of the
+``ci_051cd7c.rst``, ``grt_051cd7c.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_051cd7c``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``

@@ -33,7 +33,7 @@ the table (records in [runs/](runs/runs.rst)).
 | outline | 1.4 to 1 | 214.704 x 153.36 um core | run ci_051cd7c |
 | keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_051cd7c |
 | pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_051cd7c |
-| signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; not routed yet | flow settings |
+| signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; global route only, no overflow | run grt_051cd7c |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | `make xreset` |
 | full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
 | IR drop | at most 3% per rail | not run | open |
@@ -77,8 +77,11 @@ about 32 minutes (run ci_051cd7c).
 
 - Not yet built: scan stitching, clock tree, routing, fill, GDS, the power
   and IR analysis, and a whole `signoff run` in both modes.
-- Setup misses by 19.5 ps at placement in the S5 slice check. Repair after the
-  clock tree has not run.
+- Setup misses by 19.5 ps at placement in the S5 slice check. A first look
+  at the clock tree and global route (run grt_051cd7c) routed with no
+  overflow, but left -67.8 ps on `fab_rst_n` to `ahb_hreadyout`, 208 slew
+  violations on the unbuffered `scan_en` net to the clock gates, and 335 ps
+  of setup skew from the stock tree.
 - The placed cell count is 69,321 against the planned 48,000. Each
   destination costs about 804 cells, so even the smallest accepted size
   misses; the plan records the corrected size.
