@@ -93,7 +93,7 @@ registers, and is the longest path of the block. Keep is broadcast to the
 slices in the next cycle, where it meets only late selects.
 
 Returns and dequeues are registered at the north pins, decoded, and
-registered again next to each group of eight slices, so that the slice adder
+registered again next to each group of four slices, so that the slice adder
 starts from a local register. They reach the counter two cycles after they
 arrive. A check may miss an update that is still in these registers. That is
 conservative, because a return only raises credit and a dequeue only lowers

@@ -57,7 +57,7 @@ module mca #(
   output logic [7:0]  scan_out
 );
 
-  localparam int GROUPS = (NUM_DEST + 7) / 8;
+  localparam int GROUPS = (NUM_DEST + 3) / 4;
 
   // Size the output queue at the latency plus two, the head register included
   localparam int QUEUE_SLOTS = 11;
@@ -456,9 +456,9 @@ module mca #(
         .scan_en       (scan_en),
         .check_clk     (check_clk),
         .ret_hit       (ret_hit[d]),
-        .ret_amount    (ret_group_amount[9*(d/8) +: 9]),
+        .ret_amount    (ret_group_amount[9*(d/4) +: 9]),
         .deq_hit       (deq_hit[d]),
-        .deq_amount    (deq_group_amount[9*(d/8) +: 9]),
+        .deq_amount    (deq_group_amount[9*(d/4) +: 9]),
         .member        (s5_bitmap[d]),
         .credit_limits (credit_limits),
         .depth_limits  (depth_limits),

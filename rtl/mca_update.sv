@@ -4,7 +4,7 @@
 
 module mca_update #(
   parameter int  NUM_DEST = 64,
-  localparam int GROUPS = (NUM_DEST + 7) / 8
+  localparam int GROUPS = (NUM_DEST + 3) / 4
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -65,10 +65,11 @@ module mca_update #(
     deq_amount_q <= deq_amount;
   end
 
-  // Decode and register again beside each group of eight slices
+  // Decode and register again beside each group of four slices. Groups of
+  // four keep the fan-out of each amount bit low enough for the slice adders.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    localparam int FIRST = 8 * g;
-    localparam int SIZE = (NUM_DEST - FIRST < 8) ? NUM_DEST - FIRST : 8;
+    localparam int FIRST = 4 * g;
+    localparam int SIZE = (NUM_DEST - FIRST < 4) ? NUM_DEST - FIRST : 4;
 
     logic            crd_clk;
     logic            deq_clk;
@@ -79,8 +80,8 @@ module mca_update #(
     logic [8:0]      crd_amount_group_q;
     logic [8:0]      deq_amount_group_q;
 
-    assign crd_here = crd_valid_q & (crd_dest_q[5:3] == 3'(g));
-    assign deq_here = deq_valid_q & (deq_dest_q[5:3] == 3'(g));
+    assign crd_here = crd_valid_q & (crd_dest_q[5:2] == 4'(g));
+    assign deq_here = deq_valid_q & (deq_dest_q[5:2] == 4'(g));
 
     // Clock a group when an update arrives and once more to clear its hit
     mca_icg u_crd_gate (
@@ -102,7 +103,7 @@ module mca_update #(
         if (rst) begin
           crd_hit_q[s] <= 1'b0;
         end else begin
-          crd_hit_q[s] <= crd_here & (crd_dest_q[2:0] == 3'(s));
+          crd_hit_q[s] <= crd_here & (crd_dest_q[1:0] == 2'(s));
         end
       end
 
@@ -110,7 +111,7 @@ module mca_update #(
         if (rst) begin
           deq_hit_q[s] <= 1'b0;
         end else begin
-          deq_hit_q[s] <= deq_here & (deq_dest_q[2:0] == 3'(s));
+          deq_hit_q[s] <= deq_here & (deq_dest_q[1:0] == 2'(s));
         end
       end
     end
