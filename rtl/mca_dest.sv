@@ -28,10 +28,11 @@ module mca_dest (
   logic               admitted;
   logic [8:0]         ret;
   logic [8:0]         deq;
-  logic [8:0]         cost;
   logic [16:0]        credit_sum;
   logic signed [14:0] depth_left;
+  logic [15:0]        credit_kept;
   logic [15:0]        credit_charged;
+  logic [13:0]        depth_kept;
   logic [13:0]        depth_charged;
   logic [3:0]         credit_pass;
   logic [3:0]         depth_pass;
@@ -64,11 +65,13 @@ module mca_dest (
 
   assign both_pass = credit_pass & depth_pass;
 
-  // Charge beside the saturation and the floor, which select last. A charge
-  // follows a passed check, so neither sum can wrap where it is selected.
-  assign cost = charge & {9{admitted}};
-  assign credit_charged = credit_q + {7'd0, ret} - {7'd0, cost};
-  assign depth_charged = depth_q - {5'd0, deq} + {5'd0, cost};
+  // Form the counters with and without the charge, and let own admission
+  // select last, because keep reaches every slice late. A charge follows a
+  // passed check, so neither charged sum can wrap where it is selected.
+  assign credit_kept = credit_sum[16] ? 16'hffff : credit_sum[15:0];
+  assign credit_charged = credit_sum[16] ? ~{7'd0, charge} : credit_q + {7'd0, ret} - {7'd0, charge};
+  assign depth_kept = depth_left[14] ? 14'd0 : depth_left[13:0];
+  assign depth_charged = depth_left[14] ? {5'd0, charge} : depth_q - {5'd0, deq} + {5'd0, charge};
 
   // Update the counters
   mca_icg u_counter_gate (
@@ -83,8 +86,8 @@ module mca_dest (
       credit_q <= 16'd0;
       depth_q <= 14'd0;
     end else begin
-      credit_q <= credit_sum[16] ? ~{7'd0, cost} : credit_charged;
-      depth_q <= depth_left[14] ? {5'd0, cost} : depth_charged;
+      credit_q <= admitted ? credit_charged : credit_kept;
+      depth_q <= admitted ? depth_charged : depth_kept;
     end
   end
 

@@ -62,6 +62,26 @@ something is in the file named in the last column.
      - not routed
      - not routed
      - 7,828
+   * - ci_cf59461
+     - 48
+     - global placement
+     - 69,565
+     - -0.058
+     - -0.471
+     - -0.014
+     - not routed
+     - not routed
+     - 7,859
+   * - ci_2457c53
+     - 48
+     - global placement
+     - 67,200
+     - -0.060
+     - -0.920
+     - -0.014
+     - not routed
+     - not routed
+     - 7,717
    * - grt_051cd7c
      - 48
      - global route
@@ -74,7 +94,7 @@ something is in the file named in the last column.
      - not measured
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
-``ci_051cd7c.rst``, ``grt_051cd7c.rst``. The picture ``mca_place.png`` is a reduced copy of the
+``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_051cd7c``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
