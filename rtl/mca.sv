@@ -153,6 +153,7 @@ module mca #(
   logic [7:0]  pool_free;
   logic [63:0] deq_err_set;
   logic [5:0]  rb_dest;
+  logic        rb_load;
   logic [15:0] rb_credit;
   logic [13:0] rb_depth;
 
@@ -248,6 +249,7 @@ module mca #(
     .pool_free     (pool_free),
     .deq_err_set   (deq_err_set),
     .rb_dest       (rb_dest),
+    .rb_load       (rb_load),
     .rb_credit     (rb_credit),
     .rb_depth      (rb_depth)
   );
@@ -480,9 +482,29 @@ module mca #(
     end
   end
 
-  // Select the counters to read back
-  assign rb_credit = credit_all[rb_dest];
-  assign rb_depth = depth_all[rb_dest];
+  // Select the counters to read back in two registered levels, first within
+  // each group of eight slices, then between the groups, because one mux
+  // across the whole array does not fit in a cycle
+  logic              rb_clk;
+  logic [7:0][15:0]  rb_credit_group_q;
+  logic [7:0][13:0]  rb_depth_group_q;
+
+  mca_icg u_rb_gate (
+    .clk     (core_clk),
+    .en      (rb_load),
+    .test_en (scan_en),
+    .gclk    (rb_clk)
+  );
+
+  for (genvar g = 0; g < 8; g++) begin : g_rb_group
+    always_ff @(posedge rb_clk) begin
+      rb_credit_group_q[g] <= credit_all[8*g + int'(rb_dest[2:0])];
+      rb_depth_group_q[g] <= depth_all[8*g + int'(rb_dest[2:0])];
+    end
+  end
+
+  assign rb_credit = rb_credit_group_q[rb_dest[5:3]];
+  assign rb_depth = rb_depth_group_q[rb_dest[5:3]];
 
   // Keep pruned bitmaps in the pool
   logic        pool_req_ready_q;

@@ -45,6 +45,7 @@ module mca_regs #(
   input  logic [7:0]  pool_free,
   input  logic [63:0] deq_err_set,
   output logic [5:0]  rb_dest,
+  output logic        rb_load,
   input  logic [15:0] rb_credit,
   input  logic [13:0] rb_depth
 );
@@ -58,6 +59,7 @@ module mca_regs #(
   logic [31:0] wdata_q;
   logic        step_q;
   logic        rb_wait_q;
+  logic        rb_done_q;
   logic        rb_clk;
   logic [15:0] rb_data_q;
 
@@ -138,30 +140,33 @@ module mca_regs #(
   assign base_we  = wr & in_base;
 
   // Sequence the access
-  // A simple access ends in the cycle after acc_valid. A read-back waits one
-  // more cycle for the destination mux, and a table command waits for the
-  // table.
+  // A simple access ends in the cycle after acc_valid. A read-back waits two
+  // more cycles for the two registered levels of the destination mux, and a
+  // table command waits for the table.
   always_ff @(posedge clk) begin
     if (rst) begin
       step_q    <= 1'b0;
       rb_wait_q <= 1'b0;
+      rb_done_q <= 1'b0;
       tbl_req_q <= 1'b0;
     end else begin
       step_q    <= acc_valid;
       rb_wait_q <= step_q & readback;
+      rb_done_q <= rb_wait_q;
       tbl_req_q <= (step_q & tbl_cmd) | (tbl_req_q & ~tbl_done);
     end
   end
 
-  assign acc_done = (step_q & ~tbl_cmd & ~readback) | tbl_done | rb_wait_q;
+  assign acc_done = (step_q & ~tbl_cmd & ~readback) | tbl_done | rb_done_q;
   assign acc_err  = ~(in_base | in_drop | in_tbl | in_prof | in_credit | in_depth);
 
   // Register the destination read-back
   assign rb_dest = addr_q[7:2];
+  assign rb_load = step_q & readback;
 
   mca_icg u_icg_rb (
     .clk     (clk),
-    .en      (step_q),
+    .en      (rb_wait_q),
     .test_en (scan_en),
     .gclk    (rb_clk)
   );

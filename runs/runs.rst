@@ -82,6 +82,16 @@ something is in the file named in the last column.
      - not routed
      - not routed
      - 7,717
+   * - ci_4da0b0e
+     - 48
+     - global placement
+     - 70,973
+     - -0.210
+     - -1.654
+     - -0.014
+     - not routed
+     - not routed
+     - 8,064
    * - grt_051cd7c
      - 48
      - global route
@@ -94,7 +104,7 @@ something is in the file named in the last column.
      - not measured
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
-``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``. The picture ``mca_place.png`` is a reduced copy of the
+``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``, ``ci_4da0b0e.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_051cd7c``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
@@ -103,3 +113,7 @@ all five checks: 11 bench runs in 2.3 s of simulation, 100% of lines and of
 branches, 29 of 30 mutants and 20 of 20 control mutants caught. The one
 survivor, a clock-gate enable of the table path held on, changes nothing at
 the ports.
+
+``func3`` (the same checks on commit ``4da0b0e``) passed all five: 100% of
+lines and of branches, 30 of 30 mutants and 20 of 20 control mutants
+caught.

@@ -23,9 +23,9 @@ the table (records in [runs/](runs/runs.rst)).
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -19.5 ps, TNS -186 ps, placed, ideal clocks | run ci_051cd7c |
 | fabric clock | 500 MHz | setup WNS +100.4 ps, placed | run ci_051cd7c |
 | scan shift clock | 100 MHz | constraints checked to match objects only | run ci_051cd7c |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run func2 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run func2 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run func2 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run func3 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run func3 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run func3 |
 | cell list | no instance off the approved list | audit passes on synthesized and placed netlists | `make audit`, run ci_051cd7c |
 | SLVT share | at most 28% | 23.0% synthesized, 15.3% placed | run ci_051cd7c |
 | placed cells | about 48,000 | 69,321 at `NUM_DEST` = 48, the nearest size (before clock tree) | runs trial48, ci_051cd7c |
@@ -38,8 +38,8 @@ the table (records in [runs/](runs/runs.rst)).
 | full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
 | IR drop | at most 3% per rail | not run | open |
 | port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_051cd7c |
-| coverage | 90% of lines and branches | 100% and 100% | run func2 (`signoff run --only lock,design,bench,coverage,mutants` on commit `8926b32`) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | run func2 |
+| coverage | 90% of lines and branches | 100% and 100% | run func3 (`signoff run --only lock,design,bench,coverage,mutants` on commit `4da0b0e`) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | run func3 |
 
 ## Building and testing
 
@@ -85,9 +85,10 @@ about 32 minutes (run ci_051cd7c).
 - The placed cell count is 69,321 against the planned 48,000. Each
   destination costs about 804 cells, so even the smallest accepted size
   misses; the plan records the corrected size.
-- One mutant survives: a pipeline-stage clock-gate enable held on in the table
-  path. Nothing at the ports shows it, because every output is zero while its
-  valid is low.
+- In run func2 one mutant survived: a pipeline-stage clock-gate enable held
+  on in the table path. Nothing at the ports shows it, because every output
+  is zero while its valid is low. The draw of run func3, on the later RTL,
+  left no survivor, but that mutant has no test that catches it.
 - The own scan shift simulation is not written yet. The four-state reset
   simulation (`tests/xreset.sh`) runs one reset sequence, both resets from
   time 0, and its strict clock-gate model missed 3 of 12 gates whose enable
