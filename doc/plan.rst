@@ -290,9 +290,11 @@ measured more:
 Each destination costs about 804 synthesized cells, and the rest of the
 block about 28,100. Placement adds 3.5 to 4.0% in buffers. A placed count of
 48,000 would need about 22 destinations, which is outside the accepted range
-of 48 to 64, so ``NUM_DEST`` is 48, the nearest size. The planned size is
-therefore corrected to about 69,000 placed cells, before clock tree and hold
-buffers. This is below the ceiling of 96,000, and the synthesized count is
+of 48 to 64, so ``NUM_DEST`` is 48, the nearest size. The table above comes
+from runs trial64 and trial48. Later timing fixes (returns in groups of four
+slices, the counter read-back in two levels) brought the design to 70,619
+placed cells in run ci_2cbb8a1, so the planned size is corrected to about
+71,000 placed cells before clock tree and hold buffers. This is below the ceiling of 96,000, and the synthesized count is
 well inside the 1.5-times bound of the size check. The runs record gives
 the runs behind these figures.
 

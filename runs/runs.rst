@@ -92,6 +92,16 @@ something is in the file named in the last column.
      - not routed
      - not routed
      - 8,064
+   * - ci_2cbb8a1
+     - 48
+     - global placement
+     - 70,619
+     - -0.033
+     - -0.655
+     - -0.014
+     - not routed
+     - not routed
+     - 8,026
    * - grt_051cd7c
      - 48
      - global route
@@ -104,8 +114,8 @@ something is in the file named in the last column.
      - not measured
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
-``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``, ``ci_4da0b0e.rst``. The picture ``mca_place.png`` is a reduced copy of the
-flow's placement picture of ``ci_051cd7c``, made by ``make picture``.
+``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``, ``ci_4da0b0e.rst``, ``ci_2cbb8a1.rst``. The picture ``mca_place.png`` is a reduced copy of the
+flow's placement picture of ``ci_2cbb8a1``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
 (``--only lock,design,bench,coverage,mutants`` on commit ``8926b32``) passed
@@ -117,3 +127,6 @@ the ports.
 ``func3`` (the same checks on commit ``4da0b0e``) passed all five: 100% of
 lines and of branches, 30 of 30 mutants and 20 of 20 control mutants
 caught.
+
+``func4`` (the same checks on commit ``2cbb8a1``) passed all five with the
+same figures: 100% of lines and branches, 30 of 30 and 20 of 20 mutants.

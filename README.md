@@ -13,33 +13,33 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 The design is **not signed off**. It has been taken through global placement
 at full size; clock tree, routing, GDS and the whole sign-off run are still
-to come. The figures below come from commit `051cd7c` and the runs named in
+to come. The figures below come from commit `2cbb8a1` and the runs named in
 the table (records in [runs/](runs/runs.rst)).
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -19.5 ps, TNS -186 ps, placed, ideal clocks | run ci_051cd7c |
-| fabric clock | 500 MHz | setup WNS +100.4 ps, placed | run ci_051cd7c |
-| scan shift clock | 100 MHz | constraints checked to match objects only | run ci_051cd7c |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run func3 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run func3 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run func3 |
-| cell list | no instance off the approved list | audit passes on synthesized and placed netlists | `make audit`, run ci_051cd7c |
-| SLVT share | at most 28% | 23.0% synthesized, 15.3% placed | run ci_051cd7c |
-| placed cells | about 48,000 | 69,321 at `NUM_DEST` = 48, the nearest size (before clock tree) | runs trial48, ci_051cd7c |
-| utilization | 52% at RTL freeze | 52.6% | run ci_051cd7c |
-| outline | 1.4 to 1 | 214.704 x 153.36 um core | run ci_051cd7c |
-| keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_051cd7c |
-| pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_051cd7c |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -32.6 ps, TNS -655 ps, placed, ideal clocks | run ci_2cbb8a1 |
+| fabric clock | 500 MHz | setup WNS +94.5 ps, placed | run ci_2cbb8a1 |
+| scan shift clock | 100 MHz | constraints checked to match objects only | run ci_2cbb8a1 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run func4 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run func4 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run func4 |
+| cell list | no instance off the approved list | audit passes on synthesized and placed netlists | `make audit`, run ci_2cbb8a1 |
+| SLVT share | at most 28% | 25.0% synthesized, 17.6% placed | run ci_2cbb8a1 |
+| placed cells | about 48,000 | 70,619 at `NUM_DEST` = 48, the nearest size (before clock tree) | runs trial48, ci_2cbb8a1 |
+| utilization | 52% at RTL freeze | 53.2% | run ci_2cbb8a1 |
+| outline | 1.4 to 1 | 214.704 x 153.36 um core | run ci_2cbb8a1 |
+| keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_2cbb8a1 |
+| pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_2cbb8a1 |
 | signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; global route only, no overflow | run grt_051cd7c |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | `make xreset` |
 | full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
 | IR drop | at most 3% per rail | not run | open |
-| port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_051cd7c |
-| coverage | 90% of lines and branches | 100% and 100% | run func3 (`signoff run --only lock,design,bench,coverage,mutants` on commit `4da0b0e`) |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | run func3 |
+| port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_2cbb8a1 |
+| coverage | 90% of lines and branches | 100% and 100% | run func4 (`signoff run --only lock,design,bench,coverage,mutants` on commit `2cbb8a1`) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | run func4 |
 
 ## Building and testing
 
@@ -57,7 +57,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make check-floorplan`, `make audit`, `make early` | the own checks and the early sign-off run |
 
 `build/` is a work folder and is not committed. A run of `make test` takes
-about 32 minutes (run ci_051cd7c).
+about 32 minutes (run ci_2cbb8a1).
 
 ## Layout of the repository
 
@@ -77,18 +77,18 @@ about 32 minutes (run ci_051cd7c).
 
 - Not yet built: scan stitching, clock tree, routing, fill, GDS, the power
   and IR analysis, and a whole `signoff run` in both modes.
-- Setup misses by 19.5 ps at placement in the S5 slice check. A first look
+- Setup misses by 32.6 ps at placement in the S5 slice check. A first look
   at the clock tree and global route (run grt_051cd7c) routed with no
   overflow, but left -67.8 ps on `fab_rst_n` to `ahb_hreadyout`, 208 slew
   violations on the unbuffered `scan_en` net to the clock gates, and 335 ps
   of setup skew from the stock tree.
-- The placed cell count is 69,321 against the planned 48,000. Each
+- The placed cell count is 70,619 against the planned 48,000. Each
   destination costs about 804 cells, so even the smallest accepted size
   misses; the plan records the corrected size.
 - In run func2 one mutant survived: a pipeline-stage clock-gate enable held
   on in the table path. Nothing at the ports shows it, because every output
-  is zero while its valid is low. The draw of run func3, on the later RTL,
-  left no survivor, but that mutant has no test that catches it.
+  is zero while its valid is low. The draws of runs func3 and func4, on
+  later RTL, left no survivor, but that mutant has no test that catches it.
 - The own scan shift simulation is not written yet. The four-state reset
   simulation (`tests/xreset.sh`) runs one reset sequence, both resets from
   time 0, and its strict clock-gate model missed 3 of 12 gates whose enable
