@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/mca.toml
 
-.PHONY: test bench lint function picture xreset
+.PHONY: test bench lint function picture xreset signoff own-checks bumps
 
 # Continuous-integration test: lock, design, bench and mutants, then the flow
 # through global placement with its own checks and the early sign-off run
@@ -30,3 +30,26 @@ include flow/flow.mk
 # Small copy of the placed layout picture for the README (ImageMagick)
 picture: build/flow/place.checked
 	convert build/flow/mca_place.png -resize 700x -colors 16 PNG8:runs/mca_place.png
+
+# Bump feed points for the IR-drop analysis, from the floorplan's power grid
+bumps: floorplan
+	@echo "flow: bump feed points"
+	@BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/mca_bumps.toml \
+		openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+
+# Own checks of the finished layout, beside the sign-off run
+own-checks: audit-final
+	@status=0; \
+	$(MAKE) --no-print-directory xreset || status=1; \
+	echo "flow: floorplan check, final database"; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \
+	exit $$status
+
+# Whole sign-off run of the finished layout, figures recorded in runs/signoff.csv,
+# then the own checks. Both run even when the other fails.
+signoff: final bumps
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -14,8 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift off. scan_en gates scan_out, which then stays at 0.
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan shift off. scan_en gates scan_out, which then stays at 0. The
+# implementation flow sets MCA_SCAN_FREE and leaves scan_en free instead, so
+# that its net gets buffered and the shift paths get hold repair.
+if {![info exists ::env(MCA_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -59,6 +63,12 @@ set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable in the implementation flow, a level that settles within the cycle
+if {[info exists ::env(MCA_SCAN_FREE)]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # AHB-Lite, south edge
 set fab [at_mean_arrival fab_clk]

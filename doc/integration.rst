@@ -37,10 +37,10 @@ placement script of the flow implements exactly this order.
        ``deq_valid``, ``deq_dest[0:5]``, ``deq_amount[0:8]``, ``deq_ready``
    * - south
      - west to east
-     - ``fab_rst_n``, ``fab_clk``, ``ahb_hsel``, ``ahb_htrans[0:1]``,
-       ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_hready``,
-       ``ahb_haddr[0:15]``, ``ahb_hwdata[0:31]``, ``ahb_hrdata[0:31]``,
-       ``ahb_hreadyout``, ``ahb_hresp``, ``scan_en``, ``scan_in[0:7]``,
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hsel``, ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+       ``ahb_hready``, ``ahb_haddr[0:15]``, ``ahb_hwdata[0:31]``,
+       ``ahb_hrdata[0:31]``, ``scan_en``, ``scan_in[0:7]``,
        ``scan_out[0:7]``
 
 Every input is timed against a ``BUFx2`` driver and every output into a 5
@@ -96,9 +96,17 @@ In scan shift mode both clock ports carry the 100 MHz scan clock and
 Power
 -----
 
-The block's supply pins are on M9. The block's own static IR drop is held to
-3% of the supply with the block fed at the chip's bump sites over it. The
-chip's drop from the bumps to the block comes on top of this share.
+The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS
+strap in every 21.6 um. The block expects the chip's bump array over it at a
+43.2 um pitch for each rail, VDD and VSS staggered by half a pitch in both
+directions, with each bump's 16 um pad landing on an M9 strap of its own net.
+The first VDD bump sits on the block's first VDD strap, 10.8 um above the
+block's south edge. The block's own static IR drop is held to 3% of the
+supply when it is fed at those sites only, along the strap under each pad.
+The chip's drop from the bumps to the block comes on top of this share.
+
+The feed points that sign-off uses are generated from the floorplan's power
+grid by ``make bumps``.
 
 Keep-out
 --------

@@ -262,6 +262,17 @@ idle. In ``shift``, ``scan_en`` is 1 and both clock ports carry
 of each other. A chain changes clock domain only through a lockup latch.
 ``scan_out`` is gated by ``scan_en``, so in functional mode it is 0.
 
+The chains are stitched after global placement. The core flip-flops are
+ordered up one 12 um column of the core and down the next, and the order is
+cut into 8 chains of equal length, so that each chain covers a strip of the
+core and its neighbors sit close together. At ``NUM_DEST`` = 48 there are
+6,688 core and 105 fabric flip-flops, 849 or 850 to a chain. The last chain ends in
+the east, next to the AHB slave, and takes the fabric flip-flops after its
+core ones, behind a ``DLLx1`` lockup latch. The latch is clocked by the last
+core flip-flop's clock and is open while that clock is low, so the fabric
+flip-flops can be clocked up to half a period later without a race. Each
+chain ends in an ``AND2`` with ``scan_en`` that drives its ``scan_out``.
+
 Size
 ----
 

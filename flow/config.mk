@@ -11,6 +11,10 @@ export VERILOG_FILES ?= $(sort $(wildcard $(MCA_ROOT)/rtl/*.sv))
 export SDC_FILE = $(MCA_ROOT)/constraints/mca_func.sdc
 export MCA_SDC = $(SDC_FILE)
 
+# Leave scan_en free in the flow's timing, so that it is buffered and the shift
+# paths get hold repair. Sign-off holds it by case analysis in each mode.
+export MCA_SCAN_FREE = 1
+
 # SRAM macros, black boxes in synthesis
 MCA_MACROS = fakeram_256x64 fakeram7_256x34 fakeram7_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MCA_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -21,6 +25,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold voltages. The first one named gives the flops, clock buffers, ties
 # and taps, so LVT comes first. SLVT, at most 28% of the cells, is left to
@@ -35,14 +40,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Outline. With NUM_DEST at 48, the placed design holds 7,835 um2 of cells
-# (69,292 cells), about 157 um2 of taps and 9,341 um2 of macros, 17,333 um2 in
-# all. At 52% that needs 33,330 um2 of core, or 216.0 x 154.3 um at 1.4:1. The
-# height is rounded to 71 x 2.16 = 153.36 um, so that the rows are whole and a
-# macro flush with the top edge sits on the M4 tracks, and the width to 1.4
-# times that, 214.704 um (3976 sites). The cells then fill 52.6% of the core.
-export CORE_WIDTH = 214.704
-export CORE_HEIGHT = 153.36
+# Outline. At placement (run ci_2cbb8a1) the cells, taps and SRAMs filled 53.2%
+# of a 214.704 x 153.36 um core. For 52% the core grows by 2.3% in area, or
+# 1.15% on each side. The height is rounded up to whole groups of eight rows,
+# 72 x 2.16 = 155.52 um, so that a macro flush with the top edge sits on the M4
+# tracks, and the width is 1.4 times that, 217.728 um (4032 sites).
+export CORE_WIDTH = 217.728
+export CORE_HEIGHT = 155.52
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 + 2 * $$3, $$2 + 2 * $$3}')
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 + $$3, $$2 + $$3}')
@@ -67,14 +71,25 @@ export IO_PLACER_V = M5
 # HB3xp67 delay cell, which costs 80 ps at every port.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(MCA_ROOT)/flow/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(MCA_ROOT)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT = 100
 
 # Clock tree and repair, for the stages after placement. Port budgets follow the
-# tree, so the SDC is read again after it and repair runs in the hook.
+# tree, so the SDC is read again after it and repair runs in the hook. The tree
+# is built of BUFx12, and the SRAMs are hung on its leaves afterwards.
+export PRE_CTS_TCL = $(MCA_ROOT)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCA_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Final report. M8 and M9 carry the mesh but have no resistance in the
+# platform, which stops the flow's own IR analysis.
+export PRE_FINAL_REPORT_TCL = $(MCA_ROOT)/flow/final_rc.tcl
+
+# Layout. The kit's SRAMs have abstracts only, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

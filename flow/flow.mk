@@ -8,6 +8,10 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/mca/base
 CELL_LISTS := $(FLOW_BUILD)/cells
 FLOW_MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_128x64
 
+# Fillers, decaps and taps in the primary flavor only
+FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
 # DFFHQx4 is on the approved list but has no scan twin, so synthesis must not map to it
 FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
 
@@ -17,9 +21,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=$(FLOW_THREADS) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	FILL_CELLS="$(FLOW_FILL)"
 
-.PHONY: cells synth floorplan place check-floorplan audit early flow-ci
+.PHONY: cells synth floorplan place check-floorplan audit early flow-ci cts route final audit-final
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -74,3 +79,25 @@ early: place
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
 flow-ci: place check-floorplan audit early
+
+# Clock tree, routing, fill and the final database with its GDS
+cts: place
+	@echo "flow: clock tree and repair"
+	@$(ORFS) cts
+
+route: cts
+	@echo "flow: global and detailed routing, fill"
+	@$(ORFS) route
+
+final: route
+	@echo "flow: final database, netlist and GDS"
+	@$(ORFS) finish
+
+# Audit every stage of a finished layout, fillers and taps included
+FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.v
+
+audit-final: final
+	@echo "flow: cell audit of every stage"
+	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \
+	AUDIT_FILES="$(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGES))" \
+		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/audit_cells.tcl

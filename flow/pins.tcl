@@ -68,8 +68,10 @@ set north [concat crd_valid [bits crd_dest 6] [bits crd_amount 9] crd_ready deq_
 set_io_pin_constraint -pin_names $north -region top:[expr {$north_east + $clear}]-[expr {$die_x1 - $clear}] -group -order
 
 # South, west to east: the fabric clock and reset, AHB-Lite and scan, between the south banks and the pool SRAMs
-set south [concat fab_rst_n fab_clk ahb_hsel [bits ahb_htrans 2] ahb_hwrite [bits ahb_hsize 3] ahb_hready \
-    [bits ahb_haddr 16] [bits ahb_hwdata 32] [bits ahb_hrdata 32] ahb_hreadyout ahb_hresp scan_en [bits scan_in 8] [bits scan_out 8]]
+# ahb_hreadyout sits next to fab_rst_n, because the reset pin reaches it through
+# one gate with only 200 ps between the reset bound and the output budget.
+set south [concat fab_clk fab_rst_n ahb_hreadyout ahb_hresp ahb_hsel [bits ahb_htrans 2] ahb_hwrite [bits ahb_hsize 3] ahb_hready \
+    [bits ahb_haddr 16] [bits ahb_hwdata 32] [bits ahb_hrdata 32] scan_en [bits scan_in 8] [bits scan_out 8]]
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$south_east + $clear}]-[expr {$pool_west - $clear}] -group -order
 
 # Stop on a name that is not a port of the block

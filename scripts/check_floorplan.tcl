@@ -44,7 +44,10 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "check_floorplan: utilization %.1f%% (target %.0f%%), core %.3f x %.3f um" \
     $utilization $target [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - $target) > $tolerance} {
+# Judge it at placement only, because the tree and repair add cells after it
+if {[info exists ::env(CHECK_UTILIZATION)] && !$::env(CHECK_UTILIZATION)} {
+    puts "check_floorplan: utilization not judged on this database, the target applies at placement"
+} elseif {abs($utilization - $target) > $tolerance} {
     fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $tolerance $target]
 }
 set aspect [expr {[$core dx] / double([$core dy])}]

@@ -1,5 +1,5 @@
 # mca sign-off configuration
-include = "signoff/mca.limits.toml"
+include = ["signoff/mca.limits.toml", "signoff/mca_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -50,6 +50,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from core_clk to fab_clk flip-flops"
 
 [[crossing]]
 scheme = "reset"

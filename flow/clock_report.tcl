@@ -1,0 +1,130 @@
+# Clock tree report
+
+set port_window 50.0
+set slew_limit 60.0
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set odb_file [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$::env(RESULTS_DIR)/4_cts.odb"}]
+set lib_variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
+if {![file readable $odb_file]} {
+    puts "clock_report: FAIL: $odb_file can't be read"
+    exit 1
+}
+
+# Read one corner only, so that its latencies are not mixed with another's
+foreach lib $::env($lib_variable) { read_liberty $lib }
+read_db $odb_file
+set ::clock_tree_built 1
+source $::env(MCA_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# Apply an edit to the database, for the check's own bad input
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    puts "clock_report: applying [file tail $::env(CLOCK_EDIT)]"
+    source $::env(CLOCK_EDIT)
+}
+
+set failures 0
+proc fail {message} {
+    global failures
+    incr failures
+    puts "clock_report: FAIL: $message"
+}
+set report [open $::env(REPORTS_DIR)/clock_$corner.rpt w]
+proc line {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+# Rising-edge latency and slew at a clock pin, in ps
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Sort register clock pins by clock
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    dict lappend sinks [get_property [lindex $clocks 0] full_name] $pin
+}
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [get_pins [$inst getName]/clk] }
+}
+
+# Find the registers on port paths, resets and scan ports aside
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(core_rst_n|fab_rst_n|scan_)} [get_full_name $port]]} continue
+    foreach pin [all_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach port [all_outputs] {
+    if {[regexp {^scan_} [get_full_name $port]]} continue
+    foreach pin [all_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $pin direction] eq "input"} {
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+
+# Latency, skew and slew of each clock, and the spread of its port registers
+line "clock report, $corner corner, [file tail $odb_file]"
+line [format "%-10s %7s %9s %9s %9s %9s %9s %9s %10s" clock sinks "min ps" "mean ps" "max ps" "skew ps" "slew ps" "ports" "port ps"]
+dict for {clock pins} $sinks {
+    set times {}
+    set worst_slew 0.0
+    foreach pin $pins {
+        lappend times [latency $pin]
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+
+    set port_count 0
+    set port_worst 0.0
+    set port_pin ""
+    foreach pin $pins {
+        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+        incr port_count
+        set offset [expr {[latency $pin] - $mean}]
+        if {abs($offset) > abs($port_worst)} {
+            set port_worst $offset
+            set port_pin [get_full_name $pin]
+        }
+    }
+    line [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9d %+10.1f" $clock [llength $pins] $low $mean $high \
+        [expr {$high - $low}] $worst_slew $port_count $port_worst]
+    if {$port_count && abs($port_worst) > $port_window} {
+        fail [format "%s: port register clock pin %s is %+.1f ps from the mean arrival" $clock $port_pin $port_worst]
+    }
+    if {$corner eq "typical" && $worst_slew > $slew_limit} {
+        fail [format "%s: clock slew %.1f ps is over %.0f ps" $clock $worst_slew $slew_limit]
+    }
+    if {$clock eq "core_clk" && $port_count == 0} {
+        fail "core_clk: no port register found"
+    }
+}
+
+# SRAM clock pins against the register mean of core_clk
+foreach pin $macros {
+    line [format "SRAM %-60s %9.1f ps" [get_full_name $pin] [latency $pin]]
+}
+close $report
+
+if {$failures} {
+    puts "clock_report: $failures failures"
+    exit 1
+}
+puts "clock_report: every port register within $port_window ps of its clock's mean arrival"
