@@ -41,6 +41,7 @@ bumps: floorplan
 own-checks: audit-final
 	@status=0; \
 	$(MAKE) --no-print-directory xreset || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "flow: floorplan check, final database"; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \

@@ -8,10 +8,6 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/mca/base
 CELL_LISTS := $(FLOW_BUILD)/cells
 FLOW_MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_128x64
 
-# Fillers, decaps and taps in the primary flavor only
-FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
-
 # DFFHQx4 is on the approved list but has no scan twin, so synthesis must not map to it
 FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
 
@@ -21,10 +17,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=$(FLOW_THREADS) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	FILL_CELLS="$(FLOW_FILL)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: cells synth floorplan place check-floorplan audit early flow-ci cts route final audit-final
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -78,7 +73,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan audit early
+flow-ci: place check-floorplan check-scan audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -101,3 +96,13 @@ audit-final: final
 	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \
 	AUDIT_FILES="$(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGES))" \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/audit_cells.tcl
+
+# Scan chain check of the placed database
+check-scan: place
+	@echo "flow: scan chain check"
+	@SCAN_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_scan.tcl
+
+# Scan shift simulation of the final netlist, in Verilator
+scan-shift: final
+	@echo "flow: scan shift simulation"
+	@tests/scan_shift.sh $(FLOW_RESULTS)/6_final.v

@@ -11,10 +11,11 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![placed layout](runs/mca_place.png)
 
-The design is **not signed off**. It has been taken through global placement
-at full size; clock tree, routing, GDS and the whole sign-off run are still
-to come. The figures below come from commit `2cbb8a1` and the runs named in
-the table (records in [runs/](runs/runs.rst)).
+The design is **not signed off**. It has been taken through detailed
+routing at full size (run full_569b860, commit `569b860`); fill, the final
+database, GDS and the whole sign-off run are still to come. Other figures
+come from commit `2cbb8a1` and the runs named in the table (records in
+[runs/](runs/runs.rst)). The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -28,14 +29,14 @@ the table (records in [runs/](runs/runs.rst)).
 | counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run func4 |
 | cell list | no instance off the approved list | audit passes on synthesized and placed netlists | `make audit`, run ci_2cbb8a1 |
 | SLVT share | at most 28% | 25.0% synthesized, 17.6% placed | run ci_2cbb8a1 |
-| placed cells | about 48,000 | 70,619 at `NUM_DEST` = 48, the nearest size (before clock tree) | runs trial48, ci_2cbb8a1 |
-| utilization | 52% at RTL freeze | 53.2% | run ci_2cbb8a1 |
+| placed cells | about 48,000 | 70,792 at `NUM_DEST` = 48, the nearest size (before clock tree) | run full_569b860 |
+| utilization | 52% at RTL freeze | 52.0% on a 217.728 x 155.52 um core | run full_569b860 |
 | outline | 1.4 to 1 | 214.704 x 153.36 um core | run ci_2cbb8a1 |
 | keep-out | no cells, no M1 to M7 shapes | clear | `make check-floorplan`, run ci_2cbb8a1 |
 | pins | per edge, in the integration notes' order | check passes | `make check-floorplan`, run ci_2cbb8a1 |
 | signal layers | M1 to M7 | `MAX_ROUTING_LAYER = M7`; global route only, no overflow | run grt_051cd7c |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | `make xreset` |
-| full scan | 8 chains within 5% | flip-flops swapped to scan flip-flops; chains not stitched | open |
+| full scan | 8 chains within 5% | 8 chains, 849 to 850 flip-flops; chain check and shift simulation pass on the routed design | run full_569b860 |
 | IR drop | at most 3% per rail | not run | open |
 | port budgets, uncertainty | as specified | signoff `--early`: sdc, constrained, exceptions pass | run ci_2cbb8a1 |
 | coverage | 90% of lines and branches | 100% and 100% | run func4 (`signoff run --only lock,design,bench,coverage,mutants` on commit `2cbb8a1`) |
@@ -75,13 +76,15 @@ about 32 minutes (run ci_2cbb8a1).
 
 ## Open items and known weaknesses
 
-- Not yet built: scan stitching, clock tree, routing, fill, GDS, the power
-  and IR analysis, and a whole `signoff run` in both modes.
-- Setup misses by 32.6 ps at placement in the S5 slice check. A first look
-  at the clock tree and global route (run grt_051cd7c) routed with no
-  overflow, but left -67.8 ps on `fab_rst_n` to `ahb_hreadyout`, 208 slew
-  violations on the unbuffered `scan_en` net to the clock gates, and 335 ps
-  of setup skew from the stock tree.
+- Not yet built: fill, the final database, GDS, the power and IR analysis,
+  and a whole `signoff run` in both modes. Run full_569b860 stopped at fill
+  because the flow was given LVT fillers only; the flow now uses the
+  platform's list.
+- At global route (run full_569b860) setup misses by 70.4 ps (TNS -775 ps)
+  with 37 slew violations and 376 ps of setup skew. The flow's SDC leaves
+  `scan_en` unbounded below the core period, which distorts placement and
+  repair; the `core_clk` port net needs an input buffer; the SRAM clocks
+  found no ungated tree leaf nearby.
 - The placed cell count is 70,619 against the planned 48,000. Each
   destination costs about 804 cells, so even the smallest accepted size
   misses; the plan records the corrected size.
