@@ -130,3 +130,23 @@ caught.
 
 ``func4`` (the same checks on commit ``2cbb8a1``) passed all five with the
 same figures: 100% of lines and branches, 30 of 30 and 20 of 20 mutants.
+
+.. list-table:: Runs past placement
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - placed cells
+     - setup WNS at global route, ns
+     - setup TNS, ns
+     - hold violations
+     - overflow
+     - record
+   * - full_569b860
+     - detailed routing; fill failed
+     - 70,792
+     - -0.070
+     - -0.775
+     - 2
+     - see record
+     - full_569b860.rst
