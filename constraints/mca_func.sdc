@@ -64,10 +64,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Scan enable in the implementation flow, a level that settles within the cycle
+# Scan enable in the implementation flow. It is a static level in both modes,
+# so its buffer tree is bounded by 5 ns, which is within the 7 ns that shift
+# mode leaves after its 3 ns input budget, instead of by one core period.
 if {[info exists ::env(MCA_SCAN_FREE)]} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # AHB-Lite, south edge

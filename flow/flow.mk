@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final clock-report clock-report-bad
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -106,3 +106,29 @@ check-scan: place
 scan-shift: final
 	@echo "flow: scan shift simulation"
 	@tests/scan_shift.sh $(FLOW_RESULTS)/6_final.v
+
+# Skew, latency and port-register spread of the clock tree, one corner a run.
+# CLOCK_DB and CLOCK_SPEF choose a later database and its parasitics.
+CLOCK_CORNERS := slow fast typical
+CLOCK_DB ?= 4_cts.odb
+CLOCK_SPEF ?=
+
+clock-report: cts
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		echo "flow: clock report, $$corner corner, $(CLOCK_DB)"; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${corner}_$(basename $(CLOCK_DB)) \
+			CLOCK_CORNER=$$corner CLOCK_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) || status=1; \
+	done; \
+	exit $$status
+
+# The clock report must fail on a port register with a late clock
+clock-report-bad: cts
+	@echo "flow: clock report on a bad input, must fail"
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_bad \
+			CLOCK_CORNER=slow CLOCK_ODB=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb \
+			CLOCK_EDIT=$(CURDIR)/tests/cases/clock_port_delay.tcl; then \
+		echo "flow: FAIL: the clock report passed a late port register"; exit 1; \
+	else \
+		echo "flow: the clock report failed on the bad input, as it must"; \
+	fi

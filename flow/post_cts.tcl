@@ -24,6 +24,8 @@ proc ungated_port {net} {
 }
 
 # Collect the leaf buffers of each ungated tree, the ones that clock flip-flops
+# or clock gates. Most flip-flops sit behind gates, so leaves that drive flops
+# alone are few and lay up to 135 um from some SRAMs in run full_569b860.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -32,7 +34,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {[regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
             incr flops
         }
     }

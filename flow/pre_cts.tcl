@@ -20,3 +20,24 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 utl::info FLW 922 "Clock tree: [llength $::mca_sram_clocks] SRAM clock pins set aside."
+
+# Drive the core_clk port net with a BUFx12 at the pin. The port's own driver
+# is a BUFx2, which took 127 ps and a 233 ps slew over the long wire from the
+# west edge to the tree's root, so the tree is built from the buffer's output.
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] core_clk_pin_buffer]
+set tree_net [odb::dbNet_create $block core_clk_pin_tree]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $tree_net
+set core_box [$block getCoreArea]
+$buffer setLocation [expr {[$core_box xMin] + 2000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$buffer setPlacementStatus PLACED
+global_connect
+utl::info FLW 925 "Clock tree: core_clk port net buffered by [[$buffer getMaster] getName]."
