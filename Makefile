@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mca.toml
 
 .PHONY: test bench lint function picture xreset signoff own-checks bumps
 
-# Continuous-integration test: lock, design, bench and mutants, then the flow
+# Continuous-integration test: lock, design, bench, coverage and mutants, then the flow
 # through global placement with its own checks and the early sign-off run
 test: function xreset flow-ci
 
@@ -23,7 +23,7 @@ xreset:
 	tests/xreset.sh
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
 
@@ -42,6 +42,11 @@ own-checks: audit-final
 	@status=0; \
 	$(MAKE) --no-print-directory xreset || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "flow: scan chain check, final database"; \
+	SCAN_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_scan.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=6_final.odb \
+		CLOCK_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	echo "flow: floorplan check, final database"; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \

@@ -328,15 +328,15 @@ Floorplan
 ---------
 
 The macros take 9,341 um\ :sup:`2`: eight 256x64 (16.72 x 42.0 um), eight
-256x34 (8.93 x 42.0 um) and two 128x64 (16.72 x 21.6 um). The placed design
-at ``NUM_DEST`` = 48 holds about 7,835 um\ :sup:`2` of cells and 157
-um\ :sup:`2` of taps, 17,333 um\ :sup:`2` in all. At 52% that needs a core
-of 33,330 um\ :sup:`2`, or 216.0 x 154.3 um at 1.4 to 1. The height is
-rounded to 71 multiples of 2.16 um, 153.36 um, so that the rows are whole
-and a macro flush with the top edge sits on the M4 tracks. The width is 1.4
-times that on the site grid, 214.704 um. The placed design then fills 52.6%
-of the core. The die adds a margin of 2.16 um on every side. The outline is
-fixed at RTL freeze.
+256x34 (8.93 x 42.0 um) and two 128x64 (16.72 x 21.6 um). In run
+ci_2cbb8a1 the placed cells, taps and macros filled 53.2% of a 214.704 x
+153.36 um core. For 52% the core grows by 2.3% in area, 1.15% on each side.
+The height is rounded up to 72 rows of 2.16 um, 155.52 um, so that a macro
+flush with the top edge sits on the M4 tracks, and the width is 1.4 times
+that, 217.728 um (4,032 sites). The core is 33,861 um\ :sup:`2`, and the
+die, with a margin of 2.16 um on every side, is 222.048 x 159.84 um, or
+35,492 um\ :sup:`2`. Run full_569b860 measured 52.0% on this core after
+placement. The outline is fixed at RTL freeze.
 
 The keep-out for the chip's process and thermal monitor is 20 x 20 um,
 centered 40% in from the west edge and 60% up from the south edge, near x 72

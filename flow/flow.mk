@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final clock-report clock-report-bad
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final clock-report clock-report-bad views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -132,3 +132,21 @@ clock-report-bad: cts
 	else \
 		echo "flow: the clock report failed on the bad input, as it must"; \
 	fi
+
+# Hand-off views in build/views: GDS, netlist, abstract, parasitics, the
+# constraints of each mode, and a timing model for each corner in a session
+# of its own, typical first because it extracts the parasitics
+VIEW_DIR := build/views
+
+views: final
+	@for corner in typical slow fast; do \
+		echo "flow: hand-off views, $$corner corner"; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEW_DIR) || exit 1; \
+	done
+	@echo "flow: hand-off views, shift mode constraints"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift \
+		VIEW_CORNER=typical VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
+	@cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/mca.gds
+	@cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/mca.v
+	@ls -l $(VIEW_DIR)

@@ -131,6 +131,11 @@ caught.
 ``func4`` (the same checks on commit ``2cbb8a1``) passed all five with the
 same figures: 100% of lines and branches, 30 of 30 and 20 of 20 mutants.
 
+``func5`` (the same checks on commit ``8954610``, whose RTL is that of
+``2cbb8a1``, the freezing commit) passed all five: 15 bench runs, 100% of
+556 lines and of 183 branches, 30 of 30 mutants and 20 of 20 control
+mutants caught. Coverage has been part of the CI test since this run.
+
 .. list-table:: Runs past placement
    :header-rows: 1
 
@@ -148,5 +153,5 @@ same figures: 100% of lines and branches, 30 of 30 and 20 of 20 mutants.
      - -0.070
      - -0.775
      - 2
-     - see record
+     - not read
      - full_569b860.rst
