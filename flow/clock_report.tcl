@@ -52,6 +52,7 @@ proc latency {pin} {
 # Sort register clock pins by clock
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]] getMaster] isBlock]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
     dict lappend sinks [get_property [lindex $clocks 0] full_name] $pin
@@ -61,20 +62,45 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [get_pins [$inst getName]/clk] }
 }
 
-# Find the registers on port paths, resets and scan ports aside
-set port_registers {}
-foreach port [all_inputs -no_clocks] {
-    if {[regexp {^(core_rst_n|fab_rst_n|scan_)} [get_full_name $port]]} continue
-    foreach pin [all_fanout -from $port -endpoints_only -flat] {
-        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-}
-foreach port [all_outputs] {
-    if {[regexp {^scan_} [get_full_name $port]]} continue
-    foreach pin [all_fanin -to $port -startpoints_only -flat] {
-        if {[get_property $pin direction] eq "input"} {
-            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+# Flip-flops reached from a port through combinational cells, by instance
+# name. Clock gates, latches and SRAMs end the search without counting.
+proc register_cone {port direction} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set seen [dict create]
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DHL|DLL|ICG)} [$master getName]]} continue
+            if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend nets [$other getNet]
+                }
+            }
         }
+    }
+    return [dict keys $found]
+}
+
+# Find the registers on port paths, clocks, resets and scan ports aside
+set port_registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[regexp {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_)} $port]} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    foreach name [register_cone $port $direction] {
+        dict set port_registers $name 1
     }
 }
 
@@ -86,7 +112,11 @@ dict for {clock pins} $sinks {
     set worst_slew 0.0
     foreach pin $pins {
         lappend times [latency $pin]
-        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set slew_pin [get_full_name $pin]
+        }
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set low [tcl::mathfunc::min {*}$times]
@@ -94,9 +124,9 @@ dict for {clock pins} $sinks {
 
     set port_count 0
     set port_worst 0.0
-    set port_pin ""
+    set port_pin none
     foreach pin $pins {
-        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+        if {![dict exists $port_registers [[sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]] getName]]} continue
         incr port_count
         set offset [expr {[latency $pin] - $mean}]
         if {abs($offset) > abs($port_worst)} {
@@ -106,6 +136,7 @@ dict for {clock pins} $sinks {
     }
     line [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9d %+10.1f" $clock [llength $pins] $low $mean $high \
         [expr {$high - $low}] $worst_slew $port_count $port_worst]
+    line "  worst slew at $slew_pin, worst port register at $port_pin"
     if {$port_count && abs($port_worst) > $port_window} {
         fail [format "%s: port register clock pin %s is %+.1f ps from the mean arrival" $clock $port_pin $port_worst]
     }
@@ -119,7 +150,11 @@ dict for {clock pins} $sinks {
 
 # SRAM clock pins against the register mean of core_clk
 foreach pin $macros {
-    line [format "SRAM %-60s %9.1f ps" [get_full_name $pin] [latency $pin]]
+    set slew [get_property $pin slew_max_rise]
+    line [format "SRAM %-50s latency %7.1f ps, slew %6.1f ps" [get_full_name $pin] [latency $pin] $slew]
+    if {$corner eq "typical" && $slew > $slew_limit} {
+        fail [format "SRAM clock pin %s: slew %.1f ps is over %.0f ps" [get_full_name $pin] $slew $slew_limit]
+    }
 }
 close $report
 

@@ -65,9 +65,29 @@ foreach entry $::mca_sram_clocks {
             set best_distance $distance
         }
     }
-    $clock_pin connect $best
-    utl::info FLW 924 "SRAM $name clocked from [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
+
+    # Drive the pin from its own buffer beside the macro. Hung straight on a
+    # leaf up to 57 um away, the SRAM clock pins saw slews up to 255 ps at
+    # the typical corner in run full_8954610.
+    set macro_box [[$block findInst $name] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - 2 * $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $dbu / 2}]
+    }
+    set buffer_name [string map {\\ "" [ _ ] _ . _} $name]_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin connect $buffer_net
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 924 "SRAM $name clocked through $buffer_name from [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away."
 }
+global_connect
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1

@@ -4,8 +4,7 @@
 # 150 ps, so that the clock report must flag the register
 set block [ord::get_db_block]
 set db [ord::get_db]
-set endpoint [lindex [all_fanout -from [get_ports in_valid] -endpoints_only -flat] 0]
-set register [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+set register [$block findInst [lindex [register_cone in_valid in] 0]]
 set clock_pin [$register findITerm CLK]
 set net [$clock_pin getNet]
 set box [$register getBBox]
