@@ -95,9 +95,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Drop hold from fabric to core for the same reason
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# Reset pins, each on its own clock. The bound below replaces these delays.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fab 0 [get_ports fab_rst_n]
+# Reset pins, each on its own clock at the ideal edge. The bound below
+# replaces these delays. Referred to the mean register arrival instead, the
+# fab_rst_n to ahb_hreadyout path started 166 ps late and missed its 200 ps
+# by 35 ps in run full_8954610, although the pin-to-pin path is 70 ps.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 
 # Bound the asynchronous reset pins to one core period. They reach the reset
 # synchronizers, and fab_rst_n also forces ahb_hreadyout high combinationally.
