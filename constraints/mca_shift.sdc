@@ -33,15 +33,18 @@ set_load 5 [all_outputs]
 set scan [at_mean_arrival scan_clk]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} { lappend inputs $port }
+    if {[get_full_name $port] ni {scan_en core_rst_n fab_rst_n}} { lappend inputs $port }
 }
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 3000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
-# Bound the asynchronous reset pins to one core period, as in functional mode.
-# The bound replaces the input delay given to them above.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# Reset pins at the ideal edge, bounded to one core period at the reset
+# synchronizers as in functional mode. The bound is not carried to
+# ahb_hreadyout, whose 3 ns output budget would leave it less than nothing,
+# so that path is timed against the scan clock like the other inputs.
+set_input_delay 0 -clock scan_clk [get_ports {core_rst_n fab_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers -async_pins]
 # Drop removal and hold from the reset pins, which the synchronizers' second stage covers
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
