@@ -115,3 +115,35 @@ A 20 x 20 um area, centered 40% in from the west edge and 60% up from the
 south edge, holds no cells and no wiring on M1 to M7. It is reserved for the
 chip's process and thermal monitor. The block's M8 and M9 power mesh crosses
 it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished layout to ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``mca.gds``
+     - the layout, streamed with the platform's layer map; the SRAM cells
+       are empty abstracts
+   * - ``mca.lef``
+     - the abstract, with the pins and the occupied layers
+   * - ``mca.v``
+     - the final netlist, without fill and tap cells
+   * - ``mca.spef``
+     - the extracted parasitics of the routed layout
+   * - ``mca_slow.lib``, ``mca_typical.lib``, ``mca_fast.lib``
+     - the timing model at each corner, with the built clock tree
+   * - ``mca_func.sdc``, ``mca_shift.sdc``
+     - the constraints of each mode, with the port delays written out
+
+Each timing model is written in an OpenROAD session that has only its own
+corner loaded, because with several corners loaded the fast model takes the
+slow clock-to-output delays and hides hold misses at the chip level. The
+models are written without the port drivers of the block's constraints,
+which would otherwise be counted into every arc. Clock latency inside the
+block is part of each model, so the chip's tree must not balance it again.

@@ -212,6 +212,19 @@ entries, the profile and counter registers. Their test enable is
 the synchronized reset into its enable, so those registers are clocked
 during reset.
 
+The clock tree is built by the flow's tree builder from ``BUFx12`` cells,
+with clock wires estimated on M5, where they are routed. A ``BUFx12`` at the
+``core_clk`` pin drives the tree, because the port's ``BUFx2`` driver took
+127 ps over the wire to the tree's root. The SRAM clock pins are taken off
+the clock before the tree is built, since the builder would give them a
+macro tree of their own, clocked well ahead of the flip-flops. After the
+tree is built, each SRAM gets a ``BUFx4`` beside its clock pin, driven from
+the nearest leaf that is not behind a clock gate. The constraints are then
+read again against the built tree, and setup and hold are repaired at the
+slow and fast corners with a hold margin of 15 ps. ``make clock-report``
+gives the latency, skew and slew of each clock and the spread of the port
+registers, one corner a run.
+
 Resets
 ------
 
