@@ -132,7 +132,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [$lockup findITerm D] connect $previous
             [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
             [$lockup findITerm Q] connect $lockup_net
-            place_near $lockup $inst
+            # Place it beside the last core flop, which gives it both its
+            # clock and its data. Beside the first fab flop, 25 um from that
+            # clock leaf, its clock pin saw a 139 ps slew in run full_aac10d4.
+            place_near $lockup $last
             set previous $lockup_net
             puts $report "$chain lockup [$lockup getName]"
         }
