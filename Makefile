@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/mca.toml
 
-.PHONY: test bench lint function picture xreset signoff own-checks bumps
+.PHONY: test bench lint function picture picture-final xreset signoff own-checks bumps
 
 # Continuous-integration test: lock, design, bench, coverage and mutants, then the flow
 # through global placement with its own checks and the early sign-off run
@@ -30,6 +30,13 @@ include flow/flow.mk
 # Small copy of the placed layout picture for the README (ImageMagick)
 picture: build/flow/place.checked
 	convert build/flow/mca_place.png -resize 700x -colors 16 PNG8:runs/mca_place.png
+
+# Small picture of the routed layout for the README
+picture-final: final
+	@echo "flow: routed layout picture"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_image.tcl RUN_LOG_NAME_STEM=6_image \
+		FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/mca_final.png FLOW_IMAGE_DB=6_final.odb
+	convert $(FLOW_BUILD)/mca_final.png -resize 700x -colors 32 PNG8:runs/mca_final.png
 
 # Bump feed points for the IR-drop analysis, from the floorplan's power grid
 bumps: floorplan

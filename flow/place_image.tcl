@@ -1,6 +1,6 @@
 # Layout picture
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(FLOW_IMAGE_DB)] ? $::env(FLOW_IMAGE_DB) : "3_place.odb"}]
 
 # Draw cells, macros, pins and blockages without the supply nets
 save_image -width 1600 \
