@@ -64,3 +64,25 @@ reason = "asynchronous reset pins, released through reset synchronizers in each 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["in_desc[11]", "ahb_htrans[0]"]
+reason = "in_desc[11] is the pool flag, 0 on input and replaced in the pipeline; of HTRANS only bit 1 tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_bridge.busy_q", "u_bridge.req_q"]
+reason = "request, acknowledge and busy of the configuration bridge's four-phase handshake, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.acc_write", "u_bridge.acc_wdata", "u_bridge.acc_addr"]
+to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "access held by the fabric half while its request is high, captured by the core half on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.br_rdata", "u_bridge.br_err"]
+to = ["u_ahb.rdata_q", "u_ahb.ahb_hresp", "u_ahb.rdvalid_q", "u_ahb.ready_q"]
+reason = "read data and error held by the core half while its acknowledge is high, taken by the AHB slave on the synchronized acknowledge"
