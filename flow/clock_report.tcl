@@ -23,12 +23,6 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Apply an edit to the database, for the check's own bad input
-if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
-    puts "clock_report: applying [file tail $::env(CLOCK_EDIT)]"
-    source $::env(CLOCK_EDIT)
-}
-
 set failures 0
 proc fail {message} {
     global failures
@@ -91,6 +85,12 @@ proc register_cone {port direction} {
         }
     }
     return [dict keys $found]
+}
+
+# Apply an edit to the database, for the check's own bad input
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    puts "clock_report: applying [file tail $::env(CLOCK_EDIT)]"
+    source $::env(CLOCK_EDIT)
 }
 
 # Find the registers on port paths, clocks, resets and scan ports aside

@@ -4,9 +4,9 @@ mca runs
 Each row is one run of the flow. Setup and hold are at the slow and fast
 corners with 5% derates and the specification's uncertainty. Before the
 clock tree they use ideal clocks and placement parasitics, so placed hold
-figures are not meaningful. Overflow and DRC count need global and detailed
-routing, which no run has reached yet. The record of each run that decided
-something is in the file named in the last column.
+figures are not meaningful. The first table holds the runs that stopped at
+placement, the second those that went on to routing. The record of each run
+that decided something is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,8 @@ something is in the file named in the last column.
      - not measured
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
-``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``, ``ci_4da0b0e.rst``, ``ci_2cbb8a1.rst``. The picture ``mca_place.png`` is a reduced copy of the
+``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``,
+``ci_4da0b0e.rst``, ``ci_2cbb8a1.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_2cbb8a1``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
@@ -142,16 +143,44 @@ mutants caught. Coverage has been part of the CI test since this run.
    * - run
      - stage reached
      - placed cells
-     - setup WNS at global route, ns
+     - setup WNS, ns
      - setup TNS, ns
-     - hold violations
+     - hold
      - overflow
+     - DRC
+     - cell area, um\ :sup:`2`
      - record
    * - full_569b860
      - detailed routing; fill failed
-     - 70,792
-     - -0.070
+     - 70,792 (placement)
+     - -0.070 (global route)
      - -0.775
-     - 2
+     - 2 violations (global route)
      - not read
+     - not read
+     - 8,096 (placement)
      - full_569b860.rst
+   * - full_8954610
+     - detailed routing, stopped in its second pass
+     - 70,846 (placement)
+     - -0.035 (global route)
+     - -0.183
+     - 0 violations (global route)
+     - 0
+     - 33,706 after the first pass
+     - 8,101 (placement)
+     - full_8954610.rst
+   * - full_aac10d4
+     - final layout, GDS, whole sign-off run
+     - 77,645 (final)
+     - -0.065 (sign-off, func, SS)
+     - -0.895
+     - +0.002 func (FF); -0.352 shift (SS)
+     - 0
+     - 1 router marker; 0 from the DRC deck
+     - 8,989 (final)
+     - full_aac10d4.rst
+
+``runs/mca_final.png`` is a reduced picture of the final layout of
+full_aac10d4, made by ``make picture-final``. ``runs/signoff.csv`` holds
+the figures that its whole sign-off run recorded.
