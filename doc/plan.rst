@@ -316,11 +316,15 @@ block about 28,100. Placement adds 3.5 to 4.0% in buffers. A placed count of
 48,000 would need about 22 destinations, which is outside the accepted range
 of 48 to 64, so ``NUM_DEST`` is 48, the nearest size. The table above comes
 from runs trial64 and trial48. Later timing fixes (returns in groups of four
-slices, the counter read-back in two levels) brought the design to 70,619
-placed cells in run ci_2cbb8a1, so the planned size is corrected to about
-71,000 placed cells before clock tree and hold buffers. This is below the ceiling of 96,000, and the synthesized count is
-well inside the 1.5-times bound of the size check. The runs record gives
-the runs behind these figures.
+slices, the counter read-back in two levels) brought the design to 70,846
+placed cells. The clock tree, hold buffers and repair after it add about
+10%, so the final layout of run full_aac10d4 has 77,645 placed cells
+(sign-off's count, without fill and taps) at ``NUM_DEST`` = 48, the bottom
+of the accepted range. The planned size of the block is therefore about
+78,000 placed cells in the final layout. This is below the ceiling of
+96,000, and the synthesized count (68,255) is well inside the 1.5-times
+bound of the size check. The runs record gives the runs behind these
+figures.
 
 Approved cell list
 ------------------

@@ -25,8 +25,12 @@ needs a machine of its own.
 
 The bound on ``scan_en`` removed the -1175 ps of run full_569b860: placed
 timing is back to the slice counters (-53.8 ps, charge to depth) and the
-S5 check (-33.5 ps), and the hold repair after the tree now inserts 3,482
-buffers where it had inserted 7. Global route has no overflow.
+S5 check (-33.5 ps), with the S6 admission loop at +34.0 ps and the S2
+bank read at +380.4 ps (``3_mca_stage_paths.rpt``), and the hold repair after the tree now inserts 3,482
+buffers. In run full_aac10d4 the hold repair's count restarted within
+one call (about 2,800 buffers, then a last line of 122), so the 7 of run
+full_569b860 may have been such a last line. Its log is gone with the old
+machine, so that total is unknown. Global route has no overflow.
 
 The worst path at global route, ``fab_rst_n`` to ``ahb_hreadyout`` (-35.3
 ps), is 70 ps from pin to pin. Its input delay was referred to the mean
