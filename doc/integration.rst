@@ -145,5 +145,7 @@ Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because with several corners loaded the fast model takes the
 slow clock-to-output delays and hides hold misses at the chip level. The
 models are written without the port drivers of the block's constraints,
-which would otherwise be counted into every arc. Clock latency inside the
-block is part of each model, so the chip's tree must not balance it again.
+which would otherwise be counted into every arc. The block's own clock
+latency is inside each model's arcs (``out_valid`` leaves 766 ps after the
+clock pin at the slow corner and 432 ps at the fast one, in the views of run
+full_aac10d4), so the chip's tree treats the clock pin as one sink.
