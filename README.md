@@ -70,8 +70,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make picture-final` | the routed layout picture in `runs/` |
 
-`build/` is a work folder and is not committed. A run of `make test` takes
-about 32 minutes (run ci_2cbb8a1).
+`build/` is a work folder and is not committed. A run of `.ci/run` on a
+fresh clone of commit `18540ea` passed in 21 minutes on 8 threads.
 
 ## Layout of the repository
 
