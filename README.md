@@ -112,6 +112,11 @@ fresh clone of commit `18540ea` passed in 21 minutes on 8 threads.
   (each corner in its own session), not through the make target.
   `make signoff` and `make own-checks` have not been run end to end from a
   clean checkout; their steps were run one by one on that layout.
+- The flow's stage targets decide by file dates, and the functional SDC is
+  an input of synthesis, so an edited constraint file makes any stage
+  target, `make own-checks` included, rebuild from synthesis. On a finished
+  layout, run the own checks' steps through `$FLOW_HOME`'s `run` target, as
+  was done for full_aac10d4.
 - In run func2 one mutant survived: a pipeline-stage clock-gate enable held
   on in the table path. Nothing at the ports shows it, because every output
   is zero while its valid is low. Later draws left no survivor, but that
