@@ -90,10 +90,15 @@ set_output_delay {*}$fab -min 0 $ahb_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Bound the request and its held address and write data the same way
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-# Drop hold from core to fabric, which has no meaning between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-# Drop hold from fabric to core for the same reason
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# The implementation flow keeps the hold checks between the two clocks. Both
+# clocks have an edge at 0, so they are then timed as in shift mode, where one
+# scan clock drives both ports, and the flow repairs them for that mode.
+if {![info exists ::env(MCA_SCAN_FREE)]} {
+    # Drop hold from core to fabric, which has no meaning between asynchronous clocks
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+    # Drop hold from fabric to core for the same reason
+    set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+}
 
 # Reset pins, each on its own clock at the ideal edge. The bound below
 # replaces these delays. Referred to the mean register arrival instead, the

@@ -208,7 +208,9 @@ that the held data arrives before the control bit can be seen.
 Clock gates (``ICGx1`` or ``ICGx2``, regular or low threshold) enable each
 destination slice, each pipeline stage by its valid, the output queue
 entries, the profile and counter registers. Their test enable is
-``scan_en``. Every gate in front of registers that have a reset value takes
+``scan_en``. The 64 sticky dequeue error bits are the exception and run on
+the free clock, because a gate enabled by the OR of all 64 slices' errors
+missed setup by 33 ps at the slow corner in run full_aac10d4. Every gate in front of registers that have a reset value takes
 the synchronized reset into its enable, so those registers are clocked
 during reset.
 
@@ -219,9 +221,20 @@ with clock wires estimated on M5, where they are routed. A ``BUFx12`` at the
 the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked well ahead of the flip-flops. After the
 tree is built, each SRAM gets a ``BUFx4`` beside its clock pin, driven from
-the nearest leaf that is not behind a clock gate. The constraints are then
-read again against the built tree, and setup and hold are repaired at the
-slow and fast corners with a hold margin of 15 ps. ``make clock-report``
+the nearest leaf that is not behind a clock gate. A leaf buffer that the
+builder leaves more than 10 um from the centroid of its sinks is moved to
+it, or beside the macro or keep-out that covers it. In run full_aac10d4, 95
+leaf buffers sat 12 to 77 um from their sinks, and the longest leaf nets,
+which ran round the keep-out, gave clock slews of up to 193 ps. The
+constraints are then read again against the built tree. The ``fab_clk``
+tree, far smaller than the ``core_clk`` tree, is delayed at its root by a
+chain of ``BUFx12`` stages until its mean register arrival is within one
+stage of the ``core_clk`` tree's at the slow corner. In shift mode both
+ports carry the scan clock, so the two trees must arrive together. The
+implementation flow also keeps the hold checks between the two functional
+clocks, which then match shift mode's. Setup and hold are repaired at the
+slow and fast corners with a setup margin of 30 ps and a hold margin of
+15 ps. ``make clock-report``
 gives the latency, skew and slew of each clock and the spread of the port
 registers, one corner a run.
 
@@ -389,17 +402,22 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M5 straps
-over the macros at 2.7 um to reach their M4 supply pins, and an M8 and M9
-mesh of 1.6 um straps at 21.6 um. pdngen can't stack vias from M6 to M8
-alone, so a 0.544 um M7 strap runs under each M9 strap, which takes about
-5% of the M7 tracks. The vias from M6 to M8 are cut at a 78 nm pitch and
-those from M8 to M9 at 114 nm, because the default arrays break the via
-spacing rules. No grid shape below M8 enters the keep-out. Static IR drop is at most
-3% of the supply on each rail, at the typical corner, with 2 mW for each
-group-table macro and 1 mW for each pool macro on top of the cells' own
-power from the workload run. The drop is computed with the block fed at the
-chip's bump sites over it, not along whole straps. The 3% is the block's
-share; the chip's own drop from its bumps to the block's pins comes on top.
+over the macros at 2.7 um to reach their M4 supply pins, 0.544 um M7 straps
+at 5.4 um, 2.0 um M8 straps at 10.8 um and 1.6 um M9 straps at 21.6 um. The
+M7 straps take about 20% of the M7 tracks, which carry little signal wiring
+(12 mm of 616 mm in run full_aac10d4). With M7 and M8 at the M9 pitch, that
+run dropped 3.9% on VDD and 4.3% on VSS at the pool macros on the east edge,
+most of it in the M6 and M8 straps between vias. The vias from M6 to M8 are
+cut at a 78 nm pitch and those from M8 to M9 at 114 nm, because the default
+arrays break the via spacing rules. No grid shape below M8 enters the
+keep-out. Static IR drop is at most 3% of the supply on each rail, at the
+typical corner, with 2 mW for each group-table macro and 1 mW for each pool
+macro. Sign-off adds these figures to each macro's own Liberty power on the
+workload (about 2.8 mW), so it takes a table macro at 4.8 mW and a pool macro
+at 3.8 mW, which is more than the specification asks. The drop is computed
+with the block fed at the chip's bump sites over it, not along whole straps.
+The 3% is the block's share; the chip's own drop from its bumps to the
+block's pins comes on top.
 
 Timing budgets
 --------------

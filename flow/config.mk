@@ -85,7 +85,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 30
 
 # Final report. M8 and M9 carry the mesh but have no resistance in the
 # platform, which stops the flow's own IR analysis.

@@ -6,16 +6,19 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M5 and M6, a mesh on M8 and M9 with
-# the block's supply pins on M9. pdngen can't stack vias from M6 to M8 alone,
-# so M7 carries a strap under each M9 strap.
+# Core grid: rails on M1 and M2, straps on M5 to M7, a mesh on M8 and M9 with
+# the block's supply pins on M9. M7 straps every 5.4 um and M8 straps every
+# 10.8 um keep the M6 straps short between vias. With M7 and M8 at the M9
+# pitch of 21.6 um, run full_aac10d4 dropped 3.9% (VDD) and 4.3% (VSS) at
+# the pool SRAMs on the east edge, mostly in M6 and M8. M7 carries few
+# signals (12 mm of 616 mm in that run).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 3.228
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 3.228
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

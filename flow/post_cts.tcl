@@ -23,6 +23,61 @@ proc ungated_port {net} {
     return ""
 }
 
+# Move each leaf buffer that the tree builder left far from its flip-flops
+# to their centroid, out of any macro or blockage. In run full_aac10d4, 95
+# leaf buffers sat 12 to 77 um from their sinks, some on the far side of the
+# keep-out, and their nets gave clock slews up to 193 ps at the typical corner.
+set dbu [$block getDbUnitsPerMicron]
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} { set leaf 0 }
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {!$leaf || $sinks == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    set box [$driver getBBox]
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance < 10 * $dbu} continue
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set sides [list [list [expr {$x - $x0}] [expr {$x0 - $dbu}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $dbu}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $dbu}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $dbu}]]]
+        lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
+    }
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    $driver setPlacementStatus PLACED
+    incr moved
+}
+utl::info FLW 926 "Clock tree: $moved leaf buffers moved to their sinks."
+detailed_placement
+
 # Collect the leaf buffers of each ungated tree, the ones that clock flip-flops
 # or clock gates. Most flip-flops sit behind gates, so leaves that drive flops
 # alone are few and lay up to 135 um from some SRAMs in run full_569b860.
@@ -91,6 +146,46 @@ global_connect
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
+source $::env(MCA_SDC)
+estimate_parasitics -placement
+
+# Delay the fab_clk tree to the core_clk tree's mean arrival. The fabric tree
+# is far smaller, and was 300 ps shorter in run full_aac10d4, where shift
+# mode, with one scan clock on both ports, missed hold by 352 ps on the
+# bridge's crossings and by 205 ps at the AHB outputs. Each stage is a BUFx12
+# at the root, like the tree builder's own delay buffers, and stages are
+# added while the gap at the slow corner is at least one stage.
+set fab_port_net [[$block findBTerm fab_clk] getNet]
+set root_box [[lindex [$fab_port_net getITerms] 0] getBBox]
+set stage 0
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival fab_clk slow]}]
+set stage_delay 0
+while {$stage < 40 && ($stage_delay == 0 || $gap >= $stage_delay)} {
+    incr stage
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] fab_clk_delay_$stage]
+    set stage_net [odb::dbNet_create $block fab_clk_delay_net_$stage]
+    $stage_net setSigType CLOCK
+    foreach iterm [$fab_port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $stage_net
+    }
+    [$buffer findITerm A] connect $fab_port_net
+    [$buffer findITerm Y] connect $stage_net
+    $buffer setLocation [$root_box xMin] [$root_box yMin]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival fab_clk slow]}]
+    set stage_delay [expr {$gap - $new_gap}]
+    set gap $new_gap
+    utl::info FLW 927 [format "Clock tree: fab_clk delay stage %d, %.1f ps, core_clk leads by %.1f ps at the slow corner." $stage $stage_delay $gap]
+    if {$stage_delay <= 0} {
+        utl::error FLW 928 "A fab_clk delay stage added no delay."
+    }
+}
+utl::info FLW 929 [format "Clock tree: core_clk leads fab_clk by %.1f ps at the slow corner and %.1f ps at the fast corner." \
+    $gap [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival fab_clk fast]}]]
+detailed_placement
 source $::env(MCA_SDC)
 estimate_parasitics -placement
 

@@ -164,4 +164,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::info FLW 914 "Scan chain $chain: $position flops."
 }
 close $report
+
+# Buffer the scan ports. The flow buffered the other ports before the chains
+# existed, and run full_aac10d4 found ten scan ports wired straight to logic.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach port_name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set port [$block findBTerm $port_name]
+        set port_net [$port getNet]
+        set inner_net [odb::dbNet_create $block [string map {[ _ ] ""} $port_name]_buffered]
+        set buffer [odb::dbInst_create $block $port_buffer_master [string map {[ _ ] ""} $port_name]_port_buffer]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
+        if {[$port getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $inner_net
+        } else {
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm Y] connect $port_net
+        }
+        set pin_box [$port getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - $dbu, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - $dbu, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+global_connect
 utl::info FLW 915 "Scan stitch: $total flops in $chain_count chains, $removed_ties tie cells removed."

@@ -102,7 +102,6 @@ module mca_regs #(
   logic [31:0]       corr_q;
   logic              deq_lo_we;
   logic              deq_hi_we;
-  logic              deq_clk;
   logic [63:0]       deq_clear;
   logic [63:0]       deq_err_q;
   logic [3:0]        drop_index;
@@ -367,14 +366,9 @@ module mca_regs #(
   assign deq_hi_we = base_we & (addr_q[4:2] == 3'd7);
   assign deq_clear = {{32{deq_hi_we}} & wdata_q, {32{deq_lo_we}} & wdata_q};
 
-  mca_icg u_icg_deq (
-    .clk     (clk),
-    .en      (rst | deq_lo_we | deq_hi_we | (|deq_err_set)),
-    .test_en (scan_en),
-    .gclk    (deq_clk)
-  );
-
-  always_ff @(posedge deq_clk) begin
+  // These 64 flip-flops run on the free clock. A gate enabled by the OR of
+  // all 64 slices' errors was the slowest clock-gate path at the slow corner.
+  always_ff @(posedge clk) begin
     if (rst) begin
       deq_err_q <= '0;
     end else begin
