@@ -1561,6 +1561,40 @@ module mca_tb;
     pool_batch = 0;
   endtask
 
+  // CORR_COUNT against an exact value
+  task automatic expect_corr_count(int unsigned want, string after);
+    logic [31:0] count;
+    reg_read('h08, count);
+    if (count !== want) fail($sformatf("CORR_COUNT read %0d after %s, expected %0d", count, after, want));
+  endtask
+
+  // Corrected-error count of one lookup and one table read, held through idle cycles
+  task automatic corrected_count_idle();
+    int g;
+    g = 530;
+    reg_write('h10, 0);
+    reg_write('h14, 32'h40 | 32'(urange(0, 63)));
+    reg_write('h0C, 1);
+    write_group(g, random_bitmap(0, 7, 3), 16'h5300, 1);
+    reg_write('h0C, 0);
+    reg_write('h14, 0);
+    reg_write('h08, 0);
+    expect_corr_count(0, "the clear");
+
+    send(make_desc(g, 64, 0));
+    wait_idle(64);
+    expect_corr_count(1, "one lookup of a corrected entry");
+    tick(200);
+    expect_corr_count(1, "200 more idle cycles");
+
+    reg_write('h8C, 32'(g));
+    reg_check('h88);
+    tick(64);
+    expect_corr_count(2, "one table read of the corrected entry");
+    tick(200);
+    expect_corr_count(2, "200 more idle cycles");
+  endtask
+
   // Write groups under every pair of table check bits, then read and look each up
   task automatic table_check_pairs();
     int groups [$];
@@ -1612,6 +1646,9 @@ module mca_tb;
     z = model.num_dest - 1;
     write_profile(1, 0, 16383, 1);
     for (int d = 0; d < 8; d++) grant(d, 4000);
+
+    note("one corrected entry looked up and read, then idle");
+    corrected_count_idle();
 
     note("table words written with injected errors");
     for (int c = 0; c < 13; c++) begin
@@ -1675,6 +1712,72 @@ module mca_tb;
     note("table words with two inverted check bits, every pair");
     table_check_pairs();
     audit(1);
+  endtask
+
+  // Both DEQ_ERR words against an exact value
+  task automatic expect_deq_errors(logic [63:0] want, string after);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read('h18, low);
+    reg_read('h1C, high);
+    if ({high, low} !== want)
+      fail($sformatf("DEQ_ERR read %h after %s, expected %h", {high, low}, after, want));
+  endtask
+
+  // Dequeue larger than the depth on every destination, alone and with a charge at the same edge
+  task automatic dequeue_overruns();
+    int n;
+    int cost [64];
+    int sum;
+    logic [31:0] value;
+    n = model.num_dest;
+    write_group(608, every_destination(), 16'h6008, 4);
+    for (int d = 0; d < n; d++) grant(d, 400);
+    wait_returns();
+
+    note("every depth to d % 4");
+    send(make_desc(608, 3 * 64, 0));
+    wait_idle(4);
+    for (int d = 0; d < n; d++) dequeue_in_parts(d, model.depth[d] - d % 4);
+    wait_returns();
+    for (int d = 0; d < n; d++)
+      if (model.depth[d] != d % 4) fail($sformatf("bench: depth of destination %0d left at %0d, planned %0d", d, model.depth[d], d % 4));
+    expect_deq_errors('0, "exact dequeues");
+
+    note("dequeue larger than depth on every destination");
+    for (int d = 0; d < n; d++) push_dequeue(d, model.depth[d] + urange(1, 511 - model.depth[d]));
+    wait_returns();
+    expect_deq_errors(every_destination(), "a dequeue larger than the depth on every destination");
+    for (int d = 0; d < n; d++) begin
+      reg_read('h500 + 4 * d, value);
+      if (value !== '0) fail($sformatf("DEPTH[%0d] read %0d after a dequeue larger than its depth, expected 0", d, value));
+    end
+    reg_write('h18, 32'hFFFF_FFFF);
+    reg_write('h1C, 32'hFFFF_FFFF);
+    expect_deq_errors('0, "the clear");
+
+    // Each dequeue is sampled 6 edges after its accept, so that it is applied at the edge of the charge
+    note("dequeue larger than depth at the edge of a charge, every destination");
+    for (int d = 0; d < n; d++) begin
+      cost[d] = urange(1, 4);
+      send_with_update(make_desc(608, length_of_cost(cost[d]), d % 8), 0, d, model.depth[d] + urange(1, 300), 6);
+      wait_idle(4);
+      if (last_deq_edge - last_accept_edge != 6)
+        fail($sformatf("bench: dequeue landed %0d edges from the accept, meant 6", last_deq_edge - last_accept_edge));
+      if (model.depth[d] != cost[d])
+        fail($sformatf("bench: depth of destination %0d left at %0d, planned the charge %0d", d, model.depth[d], cost[d]));
+    end
+    expect_deq_errors(every_destination(), "a dequeue larger than the depth with a charge");
+    sum = 0;
+    for (int d = n - 1; d >= 0; d--) begin
+      sum += cost[d];
+      reg_read('h500 + 4 * d, value);
+      if (value !== 32'(sum))
+        fail($sformatf("DEPTH[%0d] read %0d after an overrun met a charge of %0d and later charges, expected %0d", d, value, cost[d], sum));
+    end
+    reg_write('h18, 32'hFFFF_FFFF);
+    reg_write('h1C, 32'hFFFF_FFFF);
+    expect_deq_errors('0, "the clear");
   endtask
 
   // Counter extremes: saturation, wide sums, sticky dequeue error
@@ -1787,6 +1890,7 @@ module mca_tb;
     reg_check('h1C);
     reg_write('h18, 32'hFFFF_FFFF);
     reg_check('h18);
+    dequeue_overruns();
 
     if (model.num_dest < 64) begin
       note("destinations at and above NUM_DEST");
