@@ -87,6 +87,11 @@ export POST_CTS_TCL = $(MCA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 30
 
+# Repair slew and load with a margin. Checked on the extracted wires, run
+# full_aac10d4 had 15 pins over the 320 ps slew limit at the slow corner.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # Final report. M8 and M9 carry the mesh but have no resistance in the
 # platform, which stops the flow's own IR analysis.
 export PRE_FINAL_REPORT_TCL = $(MCA_ROOT)/flow/final_rc.tcl
