@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route final audit-final clock-report clock-report-bad views
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -84,7 +84,22 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-final: route
+# Timing ECO on the routed database. The repaired database takes the place
+# of 5_route.odb, the unrepaired one is kept beside it, and the final stage
+# starts from the repaired one.
+ECO_SETUP_MARGIN := 20
+
+eco: route
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	@echo "flow: timing ECO on the routed database"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	@cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
+	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	@touch $@
+
+final: eco
 	@echo "flow: final database, netlist and GDS"
 	@$(ORFS) finish
 
@@ -121,6 +136,12 @@ clock-report: cts
 			CLOCK_CORNER=$$corner CLOCK_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) || status=1; \
 	done; \
 	exit $$status
+
+# Worst path of each critical stage on the final layout, with its parasitics
+stage-paths-final: final
+	@echo "flow: worst path of each critical stage, final layout"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_paths.tcl RUN_LOG_NAME_STEM=6_stage_paths \
+		STAGE_ODB=6_final.odb STAGE_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
 
 # The clock report must fail on a port register with a late clock
 clock-report-bad: cts

@@ -1,14 +1,25 @@
 # Worst path of each critical stage
 
-# Read both corners, the placed design and its constraints, with placement parasitics
+# Read both corners, the design and its constraints. The placed design gets
+# placement parasitics; a routed one (STAGE_ODB) gets its extracted SPEF
+# (STAGE_SPEF) at both corners.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage_db 3_place.odb
+if {[info exists ::env(STAGE_ODB)] && $::env(STAGE_ODB) ne ""} { set stage_db $::env(STAGE_ODB) }
+read_db $::env(RESULTS_DIR)/$stage_db
+if {$stage_db ne "3_place.odb"} { set ::clock_tree_built 1 }
 source $::env(MCA_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage_db eq "3_place.odb"} {
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_SPEF)
+    }
+}
 
-set report $::env(REPORTS_DIR)/3_mca_stage_paths.rpt
+set report $::env(REPORTS_DIR)/[string index $stage_db 0]_mca_stage_paths.rpt
 file delete $report
 
 # Report one stage; stop if its query finds nothing, so a renamed register can't pass unseen
