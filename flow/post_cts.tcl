@@ -23,10 +23,11 @@ proc ungated_port {net} {
     return ""
 }
 
-# Move each leaf buffer that the tree builder left far from its flip-flops
-# to their centroid, out of any macro or blockage. In run full_aac10d4, 95
-# leaf buffers sat 12 to 77 um from their sinks, some on the far side of the
-# keep-out, and their nets gave clock slews up to 193 ps at the typical corner.
+# Move a leaf buffer to the centroid of its sinks where the way there crosses
+# a macro or the keep-out, so that its net would run round it. In run
+# full_aac10d4 such leaf nets of the read-back registers ran round the
+# keep-out and gave clock slews up to 193 ps at the typical corner. Other
+# leaves stay where the tree builder balanced them.
 set dbu [$block getDbUnitsPerMicron]
 set obstacles {}
 foreach blockage [$block getBlockages] {
@@ -37,6 +38,17 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc crosses_obstacle {x0 y0 x1 y1 obstacles} {
+    for {set step 1} {$step < 50} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / 50.0}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / 50.0}]
+        foreach obstacle $obstacles {
+            lassign $obstacle left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
+        }
+    }
+    return 0
 }
 set moved 0
 foreach net [$block getNets] {
@@ -62,8 +74,9 @@ foreach net [$block getNets] {
     set x [expr {$sum_x / $sinks}]
     set y [expr {$sum_y / $sinks}]
     set box [$driver getBBox]
-    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-    if {$distance < 10 * $dbu} continue
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![crosses_obstacle $driver_x $driver_y $x $y $obstacles]} continue
     foreach obstacle $obstacles {
         lassign $obstacle x0 y0 x1 y1
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
@@ -75,7 +88,7 @@ foreach net [$block getNets] {
     $driver setPlacementStatus PLACED
     incr moved
 }
-utl::info FLW 926 "Clock tree: $moved leaf buffers moved to their sinks."
+utl::info FLW 926 "Clock tree: $moved leaf buffers moved past a macro or the keep-out to their sinks."
 detailed_placement
 
 # Collect the leaf buffers of each ungated tree, the ones that clock flip-flops
