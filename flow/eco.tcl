@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(MCA_SDC)
+
+# Time hold between the two functional clocks, as shift mode does, where one
+# scan clock drives both ports. The routed stage's constraints may still
+# hold the exceptions that the flow's constraints now leave out.
+unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -52,6 +58,7 @@ foreach net [$block getNets] {
 # Repair setup, then hold, with the fillers out of the way
 remove_fillers
 global_route -start_incremental
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
