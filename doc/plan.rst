@@ -221,11 +221,10 @@ with clock wires estimated on M5, where they are routed. A ``BUFx12`` at the
 the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked well ahead of the flip-flops. After the
 tree is built, each SRAM gets a ``BUFx4`` beside its clock pin, driven from
-the nearest leaf that is not behind a clock gate. A leaf buffer that the
-builder leaves more than 10 um from the centroid of its sinks is moved to
-it, or beside the macro or keep-out that covers it. In run full_aac10d4, 95
-leaf buffers sat 12 to 77 um from their sinks, and the longest leaf nets,
-which ran round the keep-out, gave clock slews of up to 193 ps. The
+the nearest leaf that is not behind a clock gate. A leaf buffer whose way to
+the centroid of its sinks crosses a macro or the keep-out is moved to that
+centroid, or beside the obstacle that covers it. In run full_aac10d4 such
+leaf nets ran round the keep-out and gave clock slews of up to 193 ps. The
 constraints are then read again against the built tree. The ``fab_clk``
 tree, far smaller than the ``core_clk`` tree, is delayed at its root by a
 chain of ``BUFx12`` stages until its mean register arrival is within one

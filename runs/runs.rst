@@ -180,6 +180,36 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 1 router marker; 0 from the DRC deck
      - 8,989 (final)
      - full_aac10d4.rst
+   * - full_8efff6b
+     - global route, stopped in repair
+     - 72,649 (placement)
+     - -0.128 (global route, in repair)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 8,308 (placement)
+     - full_8efff6b.rst
+   * - full_25689e6
+     - global route, stopped in hold repair
+     - 72,649 (placement)
+     - -0.152 (global route)
+     - not read
+     - -0.176 (global route, in repair)
+     - 0
+     - not routed
+     - 8,308 (placement)
+     - full_25689e6.rst
+   * - eco_f97e995
+     - ECO on full_aac10d4's routed database; detailed routing failed
+     - not read
+     - +0.019 (ECO's extraction, before routing)
+     - not read
+     - -0.175 shift-mode crossings
+     - not run
+     - 2,882,871 markers after the first pass, then a crash
+     - not read
+     - eco_f97e995.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_aac10d4, made by ``make picture-final``. ``runs/signoff.csv`` holds
