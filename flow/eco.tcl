@@ -62,19 +62,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Legalize only the new and resized cells, so that their neighbours keep their wires
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+# Legalize the new and resized cells
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
 # Take the wires off every net on a new, resized or moved cell, and off
 # every net whose pins changed, as where a buffer was removed or pins swapped
@@ -99,10 +88,12 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
 utl::info FLW 931 "ECO: [dict size $touched] nets to route again."
 
 # Route the touched nets again, then fill
 global_route -end_incremental
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -54,9 +54,27 @@ stopped:
     Segmentation fault
 
 Between the two, this run also repaired the hold checks between the two
-clocks, and its legalization held every unchanged cell in place. Which of
-these changes broke the routing was not found. The router also needed 34 GB,
-like a full detailed routing. ``make final`` no longer waits for the ECO;
+clocks, and its legalization held every unchanged cell in place. Two more
+trials, each stopped by hand, left the cause open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed again
+     - first pass, markers
+   * - legalization free to move any cell
+     - 2,492
+     - 0 at 20%, 1,073,381 at 30%
+   * - the same, with the global routes of the untouched nets removed
+       before routing
+     - 2,492
+     - 0 at 20%, 1,056,287 at 30%
+
+The markers appear at the same point of the first pass in both, so the
+earlier trial, stopped at 20%, may have met them as well. The router needed
+34 GB, like a full detailed routing. The script now legalizes without holding
+cells and keeps every net's global routes. ``make final`` no longer waits for the ECO;
 ``make eco`` runs it on its own.
 
 Other trials

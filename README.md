@@ -87,8 +87,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `18540ea` passed in 21 minutes on 8 threads, and the
-CI run on commit `33191b1` in 20 minutes.
+fresh clone of commit `f97e995` passed in 26 minutes on 8 threads, beside
+a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
 
 ## Layout of the repository
 
@@ -125,7 +125,9 @@ CI run on commit `33191b1` in 20 minutes.
 - The ECO stage extracts and repairs correctly on full_aac10d4's routed
   database (setup -65.1 ps to +19.0 ps, shift-mode crossing hold -352 ps to
   -174.6 ps, in its own extraction), but its detailed routing ended its
-  first pass with 2.88 million markers and crashed (`runs/eco_f97e995.rst`).
+  first pass with 2.88 million markers and crashed, and two later trials
+  met over a million markers at 30% of the first pass
+  (`runs/eco_f97e995.rst`).
   Upsizing overloaded clock gates in the ECO stopped the repair with
   EST-0104.
 - The synthesized SLVT share is 27.1% with this commit's RTL and flow, close
