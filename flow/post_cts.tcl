@@ -23,32 +23,6 @@ proc ungated_port {net} {
     return ""
 }
 
-# Upsize each clock gate whose gated tree starts more than 15 um away. The
-# tree builder puts a gated tree's first buffer among the gated flip-flops,
-# and in run full_25689e6 50 ICGx1 gates drove it over 20 to 69 um, with
-# output slews up to 558 ps on the global routes. ICGx4 has the same pins.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set upsized 0
-foreach inst [$block getInsts] {
-    if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set box [$inst getBBox]
-    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set farthest 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set load_box [[$iterm getInst] getBBox]
-        set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - $gate_x) + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $gate_y)}]
-        set farthest [expr {max($farthest, $distance)}]
-    }
-    if {$farthest <= 15 * [$block getDbUnitsPerMicron]} continue
-    $inst swapMaster $strong_gate
-    incr upsized
-}
-utl::info FLW 930 "Clock tree: $upsized clock gates upsized to ICGx4."
-
 # Move a leaf buffer to the centroid of its sinks where the way there crosses
 # a macro or the keep-out, so that its net would run round it. In run
 # full_aac10d4 such leaf nets of the read-back registers ran round the
