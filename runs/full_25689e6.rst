@@ -75,9 +75,10 @@ out. The run was stopped before detailed routing.
 Next
 ----
 
-- Place each clock gate next to its gated tree's first buffer, or buffer
-  its output there, before the tree's repair, so that the tree builder's
-  estimate holds on the routes.
+- Upsizing the far clock gates after the tree made global-route timing
+  worse (run full_f6b8f17), so the gates' drive is not the cause. Compare
+  the clock nets' global routes with the tree builder's estimate net by
+  net, and the clock layers and wire model that it uses.
 - Find why this placement's global routes are 10% longer than those of
   run full_aac10d4 for nearly the same netlist.
 - Upsizing the clock gates whose output slew is over 150 ps to ``ICGx4``

@@ -200,6 +200,16 @@ mutants caught. Coverage has been part of the CI test since this run.
      - not routed
      - 8,308 (placement)
      - full_25689e6.rst
+   * - full_f6b8f17
+     - global route, stopped in repair
+     - 72,649 (placement)
+     - -0.705 (global route, before repair)
+     - not read
+     - -0.037 (tree's repair)
+     - 0
+     - not routed
+     - 8,308 (placement)
+     - full_f6b8f17.rst
    * - eco_f97e995
      - ECO on full_aac10d4's routed database; detailed routing failed
      - not read

@@ -22,8 +22,9 @@ The flow of this commit is not the one that built that layout. It has a
 denser power grid, scan port buffers, a delayed `fab_clk` root, leaf clock
 buffers moved past the keep-out, slew, load and setup margins, and an ECO
 stage (`make eco`). Its first run from synthesis (full_8efff6b, then
-full_25689e6 from the clock tree) stopped in global route at -152 ps,
-against -36 ps for full_aac10d4 at the same stage, and was not routed. The
+full_25689e6 and full_f6b8f17 from the clock tree) stopped in global route
+at -152 ps after repair, against -36 ps for full_aac10d4 at the same stage,
+and was not routed. The
 ECO on the routed layout of full_aac10d4 (eco_f97e995) failed in detailed
 routing. So every fix made since full_aac10d4 is unproven in a routed
 layout.
@@ -118,10 +119,11 @@ a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
   tree builder puts each gated tree's first buffer among the gated
   flip-flops, and 50 of the 191 `ICGx1` gates drive it over 20 to 69 um;
   on the global routes some of those nets run round the keep-out, with
-  output slews up to 558 ps. The global routes are also 10% longer than in
-  full_aac10d4 for nearly the same netlist, and the cause was not found
-  (putting the old grid back did not change the worst path). See
-  `runs/full_25689e6.rst`.
+  output slews up to 558 ps. Upsizing those gates made it worse (-705 ps
+  before repair, run full_f6b8f17), so their drive is not the cause. The
+  global routes are also 10% longer than in full_aac10d4 for nearly the
+  same netlist, and the cause was not found (putting the old grid back did
+  not change the worst path). See `runs/full_25689e6.rst`.
 - The ECO stage extracts and repairs correctly on full_aac10d4's routed
   database (setup -65.1 ps to +19.0 ps, shift-mode crossing hold -352 ps to
   -174.6 ps, in its own extraction), but its detailed routing ended its
