@@ -79,8 +79,16 @@ Next
   worse (run full_f6b8f17), so the gates' drive is not the cause. Compare
   the clock nets' global routes with the tree builder's estimate net by
   net, and the clock layers and wire model that it uses.
-- Find why this placement's global routes are 10% longer than those of
-  run full_aac10d4 for nearly the same netlist.
+- Find why this placement is more spread than that of run full_aac10d4.
+  At global route, the signal nets' half-perimeter length is 544 mm against
+  502 mm (+8%), while the global routes' ratio to it is the same (1.90),
+  so the nets are longer, not detoured. The clock nets' ratio rose from
+  1.88 to 2.00, with the worst at 10.7 (a ``g_dest[45]`` counter clock net)
+  and 9.5 (``delaynet_82_core_clk``). The new grid's M7 straps cut M7's
+  routing resource by 16%, which the routability-driven placement reads;
+  whether that spread the placement was not tested. Putting the old grid
+  back on the placed database did not help, because the placement was
+  already made.
 - Upsizing the clock gates whose output slew is over 150 ps to ``ICGx4``
   was tried in the ECO stage, on the routed database of run full_aac10d4.
   With ``swapMaster`` and with ``replace_cell`` alike, the repair that

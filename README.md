@@ -121,9 +121,11 @@ a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
   on the global routes some of those nets run round the keep-out, with
   output slews up to 558 ps. Upsizing those gates made it worse (-705 ps
   before repair, run full_f6b8f17), so their drive is not the cause. The
-  global routes are also 10% longer than in full_aac10d4 for nearly the
-  same netlist, and the cause was not found (putting the old grid back did
-  not change the worst path). See `runs/full_25689e6.rst`.
+  placement is also more spread: the signal nets' half-perimeter length at
+  global route is 8% longer than in full_aac10d4 for nearly the same
+  netlist. The new grid's M7 straps cut M7's routing resource by 16%, which
+  the routability-driven placement reads; that this spread the placement
+  is a guess that was not tested. See `runs/full_25689e6.rst`.
 - The ECO stage extracts and repairs correctly on full_aac10d4's routed
   database (setup -65.1 ps to +19.0 ps, shift-mode crossing hold -352 ps to
   -174.6 ps, in its own extraction), but its detailed routing ended its
