@@ -85,10 +85,33 @@ Next
   so the nets are longer, not detoured. The clock nets' ratio rose from
   1.88 to 2.00, with the worst at 10.7 (a ``g_dest[45]`` counter clock net)
   and 9.5 (``delaynet_82_core_clk``). The new grid's M7 straps cut M7's
-  routing resource by 16%, which the routability-driven placement reads;
-  whether that spread the placement was not tested. Putting the old grid
-  back on the placed database did not help, because the placement was
-  already made.
+  routing resource by 16%, which the routability-driven placement reads.
+  Putting the old grid back on the placed database did not help, because
+  the placement was already made. A placement of the same netlist with M7
+  straps every 21.6 um (run full_3520e9c_m7, floorplan and placement only,
+  the rest of commit ``3520e9c``) gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - placement
+       - global placement iterations
+       - legalized half-perimeter length
+     * - run full_8954610 (full_aac10d4's placement)
+       - 1,077
+       - 500,950 um
+     * - M7 straps every 21.6 um, this flow
+       - 973
+       - 525,744 um
+     * - M7 straps every 5.4 um, this flow (full_8efff6b)
+       - 2,319
+       - 540,802 um
+
+  So the dense M7 straps account for about 3 of the 8 points, and the
+  flow's other changes for the rest. With M7 straps every 21.6 um and the
+  new M8 straps, the grid rebuilt on full_aac10d4's layout dropped 2.99%
+  (VDD) and 3.41% (VSS), so M7 needs its density where the drop is, over
+  the east pool macros, rather than everywhere.
 - Upsizing the clock gates whose output slew is over 150 ps to ``ICGx4``
   was tried in the ECO stage, on the routed database of run full_aac10d4.
   With ``swapMaster`` and with ``replace_cell`` alike, the repair that

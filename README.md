@@ -123,9 +123,10 @@ a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
   before repair, run full_f6b8f17), so their drive is not the cause. The
   placement is also more spread: the signal nets' half-perimeter length at
   global route is 8% longer than in full_aac10d4 for nearly the same
-  netlist. The new grid's M7 straps cut M7's routing resource by 16%, which
-  the routability-driven placement reads; that this spread the placement
-  is a guess that was not tested. See `runs/full_25689e6.rst`.
+  netlist. A placement with M7 straps every 21.6 um instead of 5.4 um was
+  4.9% longer than full_aac10d4's instead of 8.0%, so the dense M7 straps
+  explain part of it and the flow's other changes the rest; with those
+  straps the grid's drop was 2.99% and 3.41%. See `runs/full_25689e6.rst`.
 - The ECO stage extracts and repairs correctly on full_aac10d4's routed
   database (setup -65.1 ps to +19.0 ps, shift-mode crossing hold -352 ps to
   -174.6 ps, in its own extraction), but its detailed routing ended its
