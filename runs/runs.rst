@@ -112,10 +112,21 @@ that decided something is in the file named in the last column.
      - 0
      - not routed
      - not measured
+   * - full_3520e9c_m7
+     - 48
+     - placement
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
 
 Records: ``trial64.rst``, ``trial48_area.rst``, ``trial48.rst``,
 ``ci_051cd7c.rst``, ``grt_051cd7c.rst``, ``ci_cf59461.rst``, ``ci_2457c53.rst``,
-``ci_4da0b0e.rst``, ``ci_2cbb8a1.rst``. The picture ``mca_place.png`` is a reduced copy of the
+``ci_4da0b0e.rst``, ``ci_2cbb8a1.rst``; full_3520e9c_m7 is described in
+``full_25689e6.rst``. The picture ``mca_place.png`` is a reduced copy of the
 flow's placement picture of ``ci_2cbb8a1``, made by ``make picture``.
 
 Functional runs of ``signoff`` are named ``func`` and a number. ``func2``
@@ -224,3 +235,10 @@ mutants caught. Coverage has been part of the CI test since this run.
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_aac10d4, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.
+
+``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
+bits on the free clock) passed all five, with two survivors: a constant of
+one slice's depth clamp and ``u_table.s1_read_q`` stuck at 1. The bench of
+commit ``20a052f`` added checks for the first, and ``func7`` (the same
+checks on ``20a052f``) passed all five with the second as the only
+survivor. The README gives the reason it is taken as equivalent.
