@@ -13,6 +13,11 @@ unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Start the global router on the stored guides. A cell swap calls back into
+# it, and with no router started swapMaster crashed.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Extract the routed wires and annotate both corners. A bare
 # extract_parasitics left the fast corner unannotated, which read 2,726
 # hold misses that sign-off doesn't see.
@@ -24,82 +29,79 @@ proc annotate {name} {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
 }
-# Route globally, so that the resizer can estimate the nets that it changes.
-# Without global routes, repair_timing stopped with RSZ-0074. The extracted
-# parasitics are then read again over the estimates.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 annotate 5_4_eco_before
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Note every cell's footprint and place, to find what the repair touches. A
-# swap to another threshold voltage keeps the layout, so the master's name
-# counts without its threshold suffix.
-proc footprint {inst} {
-    list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""] {*}[$inst getLocation] [$inst getOrient]
+# Note every cell's master and connections
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master ""
 }
-proc connections {net} {
-    lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+    }
+    lsort $pins
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [footprint $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins_before [$net getName] [connections $net]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [connections $inst] [$inst getLocation]]
 }
 
-# Repair setup, then hold, with the fillers out of the way
-remove_fillers
-global_route -start_incremental
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Legalize the new and resized cells
-detailed_placement
-
-# Take the wires off every net on a new, resized or moved cell, and off
-# every net whose pins changed, as where a buffer was removed or pins swapped
-set touched [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [connections $net]} {
-        dict set touched $name $net
+# Keep the delay cells. The resizer's threshold swap also turned
+# HB4xp67 hold cells into BUFx4 on the layout of run full_aac10d4.
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
     }
 }
+
+# Repair setup by threshold voltage alone. A swap keeps the cell's layout and
+# pins, so the routing stays as it is. Sizing, buffering and pin swaps would
+# need new routes, and detailed routing of such an ECO failed on this design.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+
+# Undo any swap to another cell, then check that only thresholds changed
+set swaps 0
+set undone 0
+set other {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+    if {![dict exists $before $name]} {
+        lappend other "$name added"
+        continue
+    }
+    lassign [dict get $before $name] master pins location
+    set new_master [[$inst getMaster] getName]
+    if {[footprint $master] ne [footprint $new_master]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr undone
+    } elseif {$master ne $new_master} {
+        incr swaps
+    }
+    if {$pins ne [connections $inst] || $location ne [$inst getLocation]} {
+        lappend other "$name connections or place"
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {[dict size $before] != [llength [$block getInsts]]} {
+    lappend other "cell count [dict size $before] to [llength [$block getInsts]]"
+}
+utl::info FLW 934 "ECO: $swaps threshold-voltage swaps, $undone swaps to other cells undone."
+if {[llength $other] > 0} {
+    utl::error FLW 935 "ECO: changes other than threshold swaps: [lrange $other 0 9]"
 }
 
-utl::info FLW 931 "ECO: [dict size $touched] nets to route again."
-
-# Route the touched nets again, then fill
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Report with fresh parasitics, then write the database
-annotate 5_4_eco
+# Report on the unchanged wires, then write the database
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -84,10 +84,9 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-# Timing ECO on the routed database, run on its own. The repaired database
-# takes the place of 5_route.odb, and the unrepaired one is kept beside it.
-# Its detailed routing failed on the layout of run full_aac10d4, so the final
-# stage does not wait for it.
+# Timing ECO on the routed database by threshold-voltage swaps alone. The
+# repaired database takes the place of 5_route.odb, and the unrepaired one is
+# kept beside it.
 ECO_SETUP_MARGIN := 20
 
 eco: route
@@ -100,7 +99,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
 	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 
-final: route
+final: eco
 	@echo "flow: final database, netlist and GDS"
 	@$(ORFS) finish
 
