@@ -402,11 +402,12 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M5 straps
 over the macros at 2.7 um to reach their M4 supply pins, 0.544 um M7 straps
-at 5.4 um, 2.0 um M8 straps at 10.8 um and 1.6 um M9 straps at 21.6 um. The
-M7 straps take about 20% of the M7 tracks, which carry little signal wiring
+at 10.8 um, 2.0 um M8 straps at 10.8 um and 1.6 um M9 straps at 21.6 um. The
+M7 straps take about 10% of the M7 tracks, which carry little signal wiring
 (12 mm of 616 mm in run full_aac10d4). With M7 and M8 at the M9 pitch, that
 run dropped 3.9% on VDD and 4.3% on VSS at the pool macros on the east edge,
-most of it in the M6 and M8 straps between vias. The vias from M6 to M8 are
+most of it in the M6 and M8 straps between vias. M7 straps every 5.4 um
+dropped less, but spread the placement by 1.8% in wire length. The vias from M6 to M8 are
 cut at a 78 nm pitch and those from M8 to M9 at 114 nm, because the default
 arrays break the via spacing rules. No grid shape below M8 enters the
 keep-out. Static IR drop is at most 3% of the supply on each rail, at the
