@@ -13,6 +13,10 @@ unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Tie the supply pins of the cells that global route's repair added. Its
+# database left 1,590 of them open in run full_8c7a2c6.
+global_connect
+
 # Start the global router on the stored guides. A cell swap calls back into
 # it, and with no router started swapMaster crashed.
 source $::env(FASTROUTE_TCL)
@@ -97,6 +101,13 @@ utl::info FLW 934 "ECO: $swaps threshold-voltage swaps, $undone swaps to other c
 if {[llength $other] > 0} {
     utl::error FLW 935 "ECO: changes other than threshold swaps: [lrange $other 0 9]"
 }
+
+# Free the delay cells again. Kept in the database, the flag stopped the final
+# stage's global_connect from tying their supply pins.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+global_connect
 
 # Report on the unchanged wires, then write the database
 foreach corner {slow fast} {
