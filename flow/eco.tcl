@@ -13,10 +13,6 @@ unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Tie the supply pins of the cells that global route's repair added. Its
-# database left 1,590 of them open in run full_8c7a2c6.
-global_connect
-
 # Start the global router on the stored guides. A cell swap calls back into
 # it, and with no router started swapMaster crashed.
 source $::env(FASTROUTE_TCL)
@@ -56,6 +52,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [connections $inst] [$inst getLocation]]
 }
+
+# Keep to the approved cells. The run target loads no don't-use list, and
+# without one the swap took 26 flip-flops to SLVT in run full_8c7a2c6.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep the delay cells. The resizer's threshold swap also turned
 # HB4xp67 hold cells into BUFx4 on the layout of run full_aac10d4.
@@ -102,14 +102,7 @@ if {[llength $other] > 0} {
     utl::error FLW 935 "ECO: changes other than threshold swaps: [lrange $other 0 9]"
 }
 
-# Free the delay cells again. Kept in the database, the flag stopped the final
-# stage's global_connect from tying their supply pins.
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-}
-global_connect
-
-# Report on the unchanged wires, then write the database
+# Report on the unchanged wires
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -117,4 +110,17 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Write the swaps for flow/eco_apply.tcl. In this session the resizer has
+# taken the wires off every net of a swapped cell for the global router,
+# so its database is not written. The swaps are made on the routed database
+# in a session of their own.
+set swap_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+foreach inst [$block getInsts] {
+    set master [lindex [dict get $before [$inst getName]] 0]
+    set new_master [[$inst getMaster] getName]
+    if {$master ne $new_master} {
+        puts $swap_file [list swap [$inst getName] $master $new_master]
+    }
+}
+close $swap_file

@@ -92,9 +92,11 @@ ECO_SETUP_MARGIN := 20
 eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
-	@echo "flow: timing ECO on the routed database"
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_apply.tcl
+	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	@echo "flow: timing ECO on the routed database, swaps"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	@cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
 	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	@touch $@
