@@ -231,9 +231,29 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 2,882,871 markers after the first pass, then a crash
      - not read
      - eco_f97e995.rst
+   * - trials_8c7a2c6
+     - placements of the M7 strap pitch, a gated-tree buffer move on full_25689e6's tree, the threshold-voltage ECO on full_aac10d4's routed database
+     - not read
+     - -0.004 (ECO on full_aac10d4, flow's extraction, without the don't-use list)
+     - -0.004
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - trials_8c7a2c6.rst
+   * - full_8c7a2c6
+     - final layout after the threshold-voltage ECO, GDS, whole sign-off run
+     - 79,675 (final)
+     - +0.010 (sign-off, func, SS)
+     - 0
+     - +0.001 both modes (FF)
+     - 0
+     - 2 router markers; 0 from the DRC deck
+     - 9,235 (final)
+     - full_8c7a2c6.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_aac10d4, made by ``make picture-final``. ``runs/signoff.csv`` holds
+full_8c7a2c6, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error

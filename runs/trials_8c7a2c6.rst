@@ -144,3 +144,10 @@ five ``HB4xp67`` hold cells into ``BUFx4``:
 The delay cells are now kept out of the repair, and any swap to another
 cell is undone before the check. Commit ``8c7a2c6`` makes this ECO a stage
 of ``make final``.
+
+Two faults of these trials showed only on run full_8c7a2c6, where the
+ECO's database went through sign-off: the ``run`` target loads no
+don't-use list, so the swaps could take flip-flops to SLVT, and the
+resizer had taken the wires off the nets of every swapped cell. The
+-4.36 ps above therefore rests on swaps that include cells off the
+approved list. Commit ``180651c`` mends both (see ``full_8c7a2c6.rst``).

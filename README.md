@@ -11,23 +11,16 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-The design is **not signed off**. The full-size design has been taken to a
-routed, filled final layout and GDS, and the whole `signoff run` has run on
-it (run full_aac10d4, layout from commit `aac10d4`, sign-off constraints of
-commit `af66a76`): SIGNOFF FAIL, with 21 checks passed and the misses listed
-in `signoff/pending`. The figures below come from that run unless another
-run is named (records in [runs/](runs/runs.rst)).
-
-The flow of this commit is not the one that built that layout. It has a
-denser power grid, scan port buffers, a delayed `fab_clk` root, leaf clock
-buffers moved past the keep-out, slew, load and setup margins, and an ECO
-stage (`make eco`). Its first run from synthesis (full_8efff6b, then
-full_25689e6 and full_f6b8f17 from the clock tree) stopped in global route
-at -152 ps after repair, against -36 ps for full_aac10d4 at the same stage,
-and was not routed. The
-ECO on the routed layout of full_aac10d4 (eco_f97e995) failed in detailed
-routing. So every fix made since full_aac10d4 is unproven in a routed
-layout.
+The design is **not signed off**. The full-size design has been taken from
+synthesis to a routed, filled final layout and GDS with the flow of commit
+`180651c`, including a threshold-voltage ECO on the routed database, and
+the whole `signoff run` has run on it (run full_8c7a2c6): SIGNOFF FAIL,
+with 23 checks passed. Setup, hold in both modes, IR drop, the scan port
+buffers and the crossings now pass. The misses are the skew of 24 port
+registers, the clock slew at the typical corner, 18 signal pins over the
+slew limit and two router markers, all listed in `signoff/pending`. The
+figures below come from that run unless another run is named (records in
+[runs/](runs/runs.rst)).
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -39,30 +32,30 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack -65.1 ps at SS (79 endpoints, TNS -0.89 ns), +116.7 ps at TT, +162.4 ps at FF; hold +2.0 ps at FF | sign-off, run full_aac10d4 |
-| fabric clock | 500 MHz | worst fab_clk path +133 ps at SS (`fab_rst_n` to `ahb_hreadyout`) | sign-off, run full_aac10d4 |
-| scan shift clock | 100 MHz | setup +4.27 ns; hold -352 ps at SS (48 endpoints), output hold -205 ps (35 outputs) | sign-off, run full_aac10d4 |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_aac10d4 |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_aac10d4 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run full_aac10d4 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_aac10d4 |
-| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run full_aac10d4 |
-| SLVT share | at most 28% | 25.0% synthesized, 19.2% final; 27.1% synthesized and 19.5% placed with the RTL of this commit | own check, run full_aac10d4; placement report, run full_8efff6b |
-| placed cells | about 48,000 | 77,645 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_aac10d4 |
-| utilization | 52% at RTL freeze | 52.0% placed; 54.6% in the final layout; 52.6% placed with this commit's flow | runs full_8954610, full_aac10d4, full_8efff6b |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_aac10d4 |
-| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,714,158 wire and via shapes | own check, run full_aac10d4 |
-| pins | per edge, in the integration notes' order | check passes | own check, run full_aac10d4 |
-| signal layers | M1 to M7 | routed on M2 to M7; global route without overflow; 1 router marker left | sign-off, run full_aac10d4 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_aac10d4 |
-| IR drop | at most 3% per rail | 3.90% VDD, 4.30% VSS, at the pool macros; the grid of this commit, rebuilt on that layout, 1.79% VDD and 1.45% VSS (OpenROAD `analyze_power_grid` at the same feed points and power, not a sign-off figure) | sign-off, run full_aac10d4; record of run full_8efff6b |
-| power | workload activity | 93.6 mW, of which 84.9 mW in the SRAMs (estimate, typical-only SRAM views) | sign-off, run full_aac10d4 |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 45.2 ps (SS), 30.2 ps (FF), 35.5 ps (TT); 65 clock pins over 60 ps, worst 193 ps | sign-off and own clock report, run full_aac10d4 |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_aac10d4 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_aac10d4 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_aac10d4 |
-| coverage | 90% of lines and branches | 100% and 100%; coverage passes on this commit's RTL and bench | sign-off, run full_aac10d4; `signoff run --only lock,design,bench,coverage,mutants` on commit `20a052f` |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100%; on commit `20a052f` the check passes with one survivor, listed below | sign-off, run full_aac10d4; same run on commit `20a052f` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +10.2 ps at SS, +130.0 ps at TT, +148.7 ps at FF; hold +27.9 ps at SS, +19.6 ps at TT, +1.4 ps at FF | sign-off, run full_8c7a2c6 |
+| fabric clock | 500 MHz | worst fab_clk path +97.1 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay); register paths +532 ps | sign-off, run full_8c7a2c6 |
+| scan shift clock | 100 MHz | setup +4.40 ns at SS; hold +1.4 ps at FF; output hold passes | sign-off, run full_8c7a2c6 |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_8c7a2c6 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_8c7a2c6 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run full_8c7a2c6 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_8c7a2c6 |
+| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run full_8c7a2c6 |
+| SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.1% final | own check, run full_8c7a2c6 |
+| placed cells | about 48,000 | 79,675 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_8c7a2c6 |
+| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.5% placed and 55.3% final with this flow | runs full_8954610 and full_8c7a2c6; the placed figure from the CI run of commit `7e2bb69`, whose placement equals full_8c7a2c6's |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_8c7a2c6 |
+| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,790,809 wire and via shapes | own check, run full_8c7a2c6 |
+| pins | per edge, in the integration notes' order | check passes | own check, run full_8c7a2c6 |
+| signal layers | M1 to M7 | routed on M2 to M7; global route without overflow; 2 router markers left | sign-off, run full_8c7a2c6 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_8c7a2c6 |
+| IR drop | at most 3% per rail | 2.00% (14.0 mV) on the worst rail | sign-off, run full_8c7a2c6 |
+| power | workload activity | 94.3 mW, of which 84.9 mW in the SRAMs (estimate, typical-only SRAM views) | sign-off, run full_8c7a2c6 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 110 ps (SS), 85.6 ps (TT), 70.5 ps (FF), 24 of 365 over at SS; 53 clock pins over 60 ps at TT, worst 87.0 ps | sign-off and own clock report, run full_8c7a2c6 |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_8c7a2c6 |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_8c7a2c6 |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_8c7a2c6 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_8c7a2c6 |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run full_8c7a2c6 |
 
 ## Building and testing
 
@@ -78,18 +71,18 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
-| `make final` | clock tree, routing, fill, the final database and the GDS |
+| `make final` | clock tree, routing, fill, the timing ECO, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks` |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make picture-final` | the routed layout picture in `runs/` |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`); it failed in detailed routing on its one run and is not part of `make final` |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup repair by threshold-voltage swaps alone, which keeps every cell's layout and route |
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `f97e995` passed in 26 minutes on 8 threads, beside
-a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
+fresh clone of commit `7e2bb69` passed in 22 minutes on 8 threads, beside
+a 12-thread global and detailed routing job.
 
 ## Layout of the repository
 
@@ -107,42 +100,44 @@ a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
 
 ## Open items and known weaknesses
 
-- Every check that the whole sign-off run of full_aac10d4 failed is in
-  `signoff/pending` with its figure, its cause and the fix now in the flow:
-  setup at SS (-65 ps), hold and output hold in shift mode, clock slew at
-  the read-back registers, 15 slew pins, buffers at 10 scan ports, IR drop
-  at the pool macros (4.3%) and one M4 spacing marker. None of the fixes has
-  been through detailed routing yet.
-- The own clock report fails at the typical corner on the same clock slew.
-- The flow of this commit reads far worse timing at global route than the
-  one that built full_aac10d4 (-152 ps after repair, against -36 ps). The
-  tree builder puts each gated tree's first buffer among the gated
-  flip-flops, and 50 of the 191 `ICGx1` gates drive it over 20 to 69 um;
-  on the global routes some of those nets run round the keep-out, with
-  output slews up to 558 ps. Upsizing those gates made it worse (-705 ps
-  before repair, run full_f6b8f17), so their drive is not the cause. The
-  placement is also more spread: the signal nets' half-perimeter length at
-  global route is 8% longer than in full_aac10d4 for nearly the same
-  netlist. A placement with M7 straps every 21.6 um instead of 5.4 um was
-  4.9% longer than full_aac10d4's instead of 8.0%, so the dense M7 straps
-  explain part of it and the flow's other changes the rest; with those
-  straps the grid's drop was 2.99% and 3.41%. See `runs/full_25689e6.rst`.
-- The ECO stage extracts and repairs correctly on full_aac10d4's routed
-  database (setup -65.1 ps to +19.0 ps, shift-mode crossing hold -352 ps to
-  -174.6 ps, in its own extraction), but its detailed routing ended its
-  first pass with 2.88 million markers and crashed, and two later trials
-  met over a million markers at 30% of the first pass
-  (`runs/eco_f97e995.rst`).
-  Upsizing overloaded clock gates in the ECO stopped the repair with
-  EST-0104.
-- The synthesized SLVT share is 27.1% with this commit's RTL and flow, close
-  to the 28% limit; the placed share is 19.5%.
-- Review finding R4: at placement with this commit's flow, S5 reads -38.0 ps
-  and S6 +56.1 ps (run full_8efff6b). On the routed layout of full_aac10d4,
-  `flow/stage_paths.tcl` read S5 at -22.2 ps and S6 at +6.5 ps with that
-  layout's SPEF. The findings R1 to R3 have bench runs that pass
+- Every check that the whole sign-off run of full_8c7a2c6 failed is in
+  `signoff/pending` with its figure and cause: the skew of 24 port
+  registers (110 ps at SS against 50 ps), the clock slew at the typical
+  corner (87.0 ps, 53 pins), 18 signal pins over the slew limit (worst
+  0.385 ns) and two router markers (M4 at a pool SRAM pin, M1 in the
+  update block). The `ir` and `slack` checks of that run failed only on
+  the pending rows that this commit removes.
+- The own clock report fails at the slow corner (a port register 51.3 ps
+  before the mean) and at the typical corner (the same clock slew). It
+  counts 358 port registers where sign-off counts 365, and does not see the
+  `g_dest[5]` credit registers that set sign-off's port skew.
+- The port skew comes from clock gates placed on the far side of the
+  keep-out from their flip-flops: the `g_dest[5]` counter gate sits 49 um
+  west of its registers, and its branch runs through CTS delay buffers
+  along the keep-out's east edge. The tree builder also puts each gated
+  tree's first buffer among the gated flip-flops, so 117 gates drive a
+  buffer more than 10 um away. Moving those buffers to their gates after
+  the tree unbalanced the branches and made global-route timing worse
+  (`runs/trials_8c7a2c6.rst`), so the move is not in the flow.
+- The ECO stage mends setup by threshold-voltage swaps alone, because they
+  need no new routing. It cannot mend slew, hold or the router markers.
+  The earlier ECO, which buffered and resized, failed in detailed routing
+  (`runs/eco_f97e995.rst`), and global routing from the stored guides
+  stopped the resizer's rebuffering with RSZ-0074. Its repair session
+  leaves the database unwritten, because the resizer takes the wires off
+  every swapped cell's nets; a second session makes the swaps.
+- The placement of this flow is 6% longer in half-perimeter than that of
+  run full_aac10d4. The margins and the M7 pitch were ruled out
+  (`runs/trials_8c7a2c6.rst`); the rest came with the netlist of commit
+  `8efff6b` and was not traced.
+- The synthesized SLVT share is 27.1%, close to the 28% limit; the final
+  share, after the ECO's 101 swaps, is 21.1%.
+- Review finding R4: on the final layout of full_8c7a2c6 with its SPEF,
+  `flow/stage_paths.tcl` (`make stage-paths-final`) reads S5 at +20.4 ps,
+  S6 at +49.9 ps and the slice counters at +22.1 ps, in the flow's
+  constraints. The findings R1 to R3 have bench runs that pass
   (`test=prune`, `test=core_reset`, `test=fab_reset`).
-- One mutant survives on commit `20a052f`: `u_table.s1_read_q` stuck at 1.
+- One mutant survives: `u_table.s1_read_q` stuck at 1 (run full_8c7a2c6).
   The bank masks its read data with its own registered read flag, so idle
   slots then decode an all-zero word, which never counts as corrected. Every
   port and the corrected-error count were recorded on every core edge in all
@@ -156,14 +151,17 @@ a 12-thread routing job; the CI run on commit `33191b1` took 20 minutes.
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
 - `make views` was run step by step on the final layout of full_aac10d4
-  (each corner in its own session), not through the make target.
-  `make signoff` and `make own-checks` have not been run end to end from a
-  clean checkout; their steps were run one by one on that layout.
+  (each corner in its own session), not through the make target, and not
+  on full_8c7a2c6. `make signoff` and `make own-checks` have not been run
+  end to end from a clean checkout. For full_8c7a2c6, `make place` and
+  `make final` ran in one build folder, the final stage once more after the
+  ECO was mended, and the sign-off run and the own checks' steps were run
+  one by one on that layout.
 - The flow's stage targets decide by file dates, and the functional SDC is
   an input of synthesis, so an edited constraint file makes any stage
   target, `make own-checks` included, rebuild from synthesis. On a finished
   layout, run the own checks' steps through `$FLOW_HOME`'s `run` target, as
-  was done for full_aac10d4.
+  was done for full_aac10d4 and full_8c7a2c6.
 - The implementation flow keeps the hold checks between `core_clk` and
   `fab_clk` (they match shift mode's), while sign-off's functional mode drops
   them as asynchronous. A stage's saved constraints keep the exceptions of
