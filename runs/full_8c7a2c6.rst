@@ -179,7 +179,10 @@ Next
 ----
 
 - The port-register skew comes from clock gates placed on the far side of
-  the keep-out from their flip-flops. Place each gate with its flip-flops
+  the keep-out from their flip-flops. In this run's placement, 50 clock
+  gates lie more than 20 um from the centroid of their flip-flops (the
+  worst, ``u_admit.u_s8_gate`` with 129 flip-flops, 78 um), and 2 sit
+  across the keep-out from theirs. Place each gate with its flip-flops
   before the tree is built, and judge the enable paths at global route.
 - The two router markers and the 18 slew pins need routing changes. An ECO
   that adds or resizes cells still lacks a working detailed routing step.
