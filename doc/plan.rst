@@ -332,10 +332,11 @@ slices, the counter read-back in two levels) brought the design to 70,846
 placed cells. The clock tree, hold buffers and repair after it add about
 10%, so the final layout of run full_aac10d4 has 77,645 placed cells
 (sign-off's count, without fill and taps) at ``NUM_DEST`` = 48, the bottom
-of the accepted range. The planned size of the block is therefore about
-78,000 placed cells in the final layout. This is below the ceiling of
-96,000, and the synthesized count (68,255) is well inside the 1.5-times
-bound of the size check. The runs record gives the runs behind these
+of the accepted range, and that of run full_8c7a2c6 79,675. The planned
+size of the block is therefore about 80,000 placed cells in the final
+layout. This is below the ceiling of 96,000, and the synthesized count
+(70,016 in run full_8c7a2c6) is well inside the 1.5-times bound of the size
+check. The runs record gives the runs behind these
 figures.
 
 Approved cell list
