@@ -115,8 +115,11 @@ second ECO took 16 minutes:
     fail rules/Metal_Spacing/M4: 1 ... inst:u_pool.u_word_a.u_ram and u_pool.ram_rd_b[0] at 203.180 23.784 um
 
 The ``ir`` and ``slack`` checks failed only on their pending rows, which
-nothing failed under any more. The signoff/pending of this commit has
-them taken out.
+nothing failed under any more. The new signoff/pending takes them out and
+lists the misses of this run. Rerun on the same layout with it
+(``signoff run --only lock,routing,ir`` and ``--only clocks,electrical,slack``,
+each with its own ``--out``), ``ir`` and ``slack`` passed and ``routing``,
+``clocks`` and ``electrical`` were open, every failing item under a row.
 
 .. list-table::
    :header-rows: 1
