@@ -81,8 +81,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `7e2bb69` passed in 22 minutes on 8 threads, beside
-a 12-thread global and detailed routing job.
+fresh clone of commit `e8de7d6` passed in 24 minutes on 8 threads, beside
+a 4-thread sign-off run.
 
 ## Layout of the repository
 
