@@ -150,10 +150,10 @@ a 4-thread sign-off run.
   corrected and one uncorrectable word, where the RTL adds 1.
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
-- `make views` was run step by step on the final layout of full_aac10d4
-  (each corner in its own session), not through the make target, and not
-  on full_8c7a2c6. `make signoff` and `make own-checks` have not been run
-  end to end from a clean checkout. For full_8c7a2c6, `make place` and
+- `make views` ran through the make target on the final layout of
+  full_8c7a2c6 (each corner in its own session, 6 minutes); it also merged
+  the GDS again from the same final DEF. `make signoff` and
+  `make own-checks` have not been run end to end from a clean checkout. For full_8c7a2c6, `make place` and
   `make final` ran in one build folder, the final stage once more after the
   ECO was mended, and the sign-off run and the own checks' steps were run
   one by one on that layout.
