@@ -61,11 +61,21 @@ set_input_delay {*}$core -min 0 [get_ports {deq_valid deq_dest[*] deq_amount[*]}
 set_output_delay {*}$core -max 450 [get_ports {crd_ready deq_ready}]
 set_output_delay {*}$core -min 0 [get_ports {crd_ready deq_ready}]
 
-# Scan ports, quiet in this mode, timed like the other core ports
+# Scan ports, quiet in this mode. scan_en is held at 0, so no scan flip-flop
+# takes its SI pin and scan_out stays at 0. The delays serve the
+# implementation flow, which leaves scan_en free and times the chains at the
+# core period.
 set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+if {![info exists ::env(MCA_SCAN_FREE)]} {
+    # Drop paths from scan_in, which end only at SI pins that scan_en at 0
+    # deselects. Sign-off proves the final netlist equivalent to the
+    # synthesized one, which has no scan and leaves scan_in unloaded, with
+    # scan_en held at 0.
+    set_false_path -from [get_ports {scan_in[*]}]
+}
 
 # Scan enable in the implementation flow. It is a static level in both modes,
 # so its buffer tree is bounded by 5 ns, which is within the 7 ns that shift
