@@ -81,11 +81,15 @@ foreach bank {6 7} {
     set x [place_bank [dict get $banks $bank fakeram_256x64] [dict get $banks $bank fakeram7_256x34] $x $north_y]
 }
 
-# Pool SRAMs stacked at the east edge from the south corner, pins facing west
+# Pool SRAMs stacked at the east edge from the south corner, pins facing west.
+# Leave a channel of eight rows between them. Abutted, the upper one's lowest
+# read-data pin lay 48 nm from the lower one's obstruction, and detailed routing
+# left an M4 spacing marker at that pin in runs full_aac10d4 and full_8c7a2c6.
+set pool_channel 2.16
 set y $core_y0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pool] {
     place_sram $inst [expr {$core_x1 - [width $inst]}] $y R0
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $pool_channel}]
 }
 
 # Block cells and every layer up to M7, the grid included, over the keep-out
