@@ -91,6 +91,7 @@ export SETUP_SLACK_MARGIN = 30
 # full_aac10d4 had 15 pins over the 320 ps slew limit at the slow corner.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(MCA_ROOT)/flow/post_grt.tcl
 
 # Final report. M8 and M9 carry the mesh but have no resistance in the
 # platform, which stops the flow's own IR analysis.
