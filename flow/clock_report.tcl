@@ -56,36 +56,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [get_pins [$inst getName]/clk] }
 }
 
-# Flip-flops reached from a port through combinational cells, by instance
-# name. Clock gates, latches and SRAMs end the search without counting.
-proc register_cone {port direction} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    set seen [dict create]
-    set nets [list [[$block findBTerm $port] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(DHL|DLL|ICG)} [$master getName]]} continue
-            if {[regexp {^(SDF|DFF)} [$master getName]]} {
-                dict set found [$inst getName] 1
-                continue
-            }
-            foreach other [$inst getITerms] {
-                if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
-                    lappend nets [$other getNet]
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # Apply an edit to the database, for the check's own bad input
 if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
@@ -93,16 +64,8 @@ if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
     source $::env(CLOCK_EDIT)
 }
 
-# Find the registers on port paths, clocks, resets and scan ports aside
-set port_registers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set port [$bterm getName]
-    if {[regexp {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_)} $port]} continue
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
-    foreach name [register_cone $port $direction] {
-        dict set port_registers $name 1
-    }
-}
+# Find the registers on port paths
+set port_registers [port_registers]
 
 # Latency, skew and slew of each clock, and the spread of its port registers
 line "clock report, $corner corner, [file tail $odb_file]"

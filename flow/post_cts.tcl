@@ -23,11 +23,13 @@ proc ungated_port {net} {
     return ""
 }
 
-# Move a leaf buffer to the centroid of its sinks where the way there crosses
-# a macro or the keep-out, so that its net would run round it. In run
-# full_aac10d4 such leaf nets of the read-back registers ran round the
-# keep-out and gave clock slews up to 193 ps at the typical corner. Other
-# leaves stay where the tree builder balanced them.
+# Move a leaf buffer to the centroid of its sinks where it lies more than
+# 10 um from it, or where the way there crosses a macro or the keep-out. In
+# small gated trees the tree builder leaves the leaf buffers at the branch
+# points of its H-tree, which lay up to 61 um from their sinks' centroid in
+# run full_8c7a2c6 and gave clock slews up to 87 ps at the typical corner. In
+# run full_aac10d4 leaf nets that ran round the keep-out gave up to 193 ps.
+set leaf_reach 10.0
 set dbu [$block getDbUnitsPerMicron]
 set obstacles {}
 foreach blockage [$block getBlockages] {
@@ -50,6 +52,14 @@ proc crosses_obstacle {x0 y0 x1 y1 obstacles} {
     }
     return 0
 }
+# Recognize the tree builder's balancing loads, inverters with a free output.
+# They move with their leaf buffer.
+proc dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { return 1 }
+    }
+    return 0
+}
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -58,6 +68,7 @@ foreach net [$block getNets] {
     set sum_x 0
     set sum_y 0
     set leaf 1
+    set loads {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set box [$inst getBBox]
@@ -65,7 +76,14 @@ foreach net [$block getNets] {
             set driver $inst
             continue
         }
-        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} { set leaf 0 }
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            if {[dummy_load $inst]} {
+                lappend loads $inst
+                continue
+            }
+            set leaf 0
+        }
+        if {[[$inst getMaster] isBlock]} { set leaf 0 }
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
         incr sinks
@@ -76,7 +94,8 @@ foreach net [$block getNets] {
     set box [$driver getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![crosses_obstacle $driver_x $driver_y $x $y $obstacles]} continue
+    set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$reach <= $leaf_reach && ![crosses_obstacle $driver_x $driver_y $x $y $obstacles]} continue
     foreach obstacle $obstacles {
         lassign $obstacle x0 y0 x1 y1
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
@@ -84,11 +103,13 @@ foreach net [$block getNets] {
             [list [expr {$y - $y0}] $x [expr {$y0 - $dbu}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $dbu}]]]
         lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
     }
-    $driver setLocation [expr {int($x)}] [expr {int($y)}]
-    $driver setPlacementStatus PLACED
+    foreach inst [concat $driver $loads] {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+    }
     incr moved
 }
-utl::info FLW 926 "Clock tree: $moved leaf buffers moved past a macro or the keep-out to their sinks."
+utl::info FLW 926 "Clock tree: $moved leaf buffers moved to their sinks."
 detailed_placement
 
 # Collect the leaf buffers of each ungated tree, the ones that clock flip-flops
@@ -201,6 +222,136 @@ utl::info FLW 929 [format "Clock tree: core_clk leads fab_clk by %.1f ps at the 
 detailed_placement
 source $::env(MCA_SDC)
 estimate_parasitics -placement
+
+# Bring the port registers of core_clk within 30 ps of the mean register
+# arrival at the slow corner, against a limit of 50 ps. In run full_8c7a2c6
+# the ungated dequeue registers at the north pins were clocked 51 ps early.
+# An early group gets a buffer of its own behind its leaf, and a late group
+# moves up to the input of its leaf buffer. Where every port register behind
+# a clock gate is early, by any amount, the gate's clock input gets the buffer
+# instead, which also gives its enable more time. With leaf buffers alone, the
+# enable of the input stage's gate, from in_valid, missed setup by 43 ps after
+# global route in a trial of this flow. Each pass measures again.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_names [port_registers]
+set port_window 30.0
+set changed_passes 0
+proc clock_gate_of {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc delay_clock_pin {clock_pin buffer_name} {
+    set block [ord::get_db_block]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin disconnect
+    $clock_pin connect $buffer_net
+    set box [[$clock_pin getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer_net
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+    set mean [dict get $means slow]
+    set groups [dict create]
+    set gate_offsets [dict create]
+    dict for {pin corners} $arrivals {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![dict exists $port_names [$inst getName]]} continue
+        set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+        set clock_pin [$inst findITerm CLK]
+        set gate [clock_gate_of [$clock_pin getNet]]
+        if {$gate ne ""} { dict lappend gate_offsets [$gate getName] $offset }
+        if {abs($offset) <= $port_window} continue
+        set side [expr {$offset < 0 ? "early" : "late"}]
+        dict lappend groups [list $side [[$clock_pin getNet] getName]] [list $inst $offset]
+    }
+    set early_gates {}
+    dict for {name offsets} $gate_offsets {
+        if {[tcl::mathfunc::max {*}$offsets] < 0} { lappend early_gates $name }
+    }
+    if {[dict size $groups] == 0 && [llength $early_gates] == 0} break
+    incr changed_passes
+    foreach name $early_gates {
+        set offsets [dict get $gate_offsets $name]
+        set gate [$block findInst $name]
+        set buffer_name [string map {\\ "" [ _ ] _ . _} $name]_port_delay_$pass
+        delay_clock_pin [$gate findITerm CLK] $buffer_name
+        utl::info FLW 964 [format "Clock tree: clock gate %s with %d port registers at %+.1f ps or earlier gets delay buffer %s." \
+            $name [llength $offsets] [tcl::mathfunc::max {*}$offsets] $buffer_name]
+    }
+    dict for {key members} $groups {
+        lassign $key side net_name
+        set net [$block findNet $net_name]
+        set offsets [lmap member $members { lindex $member 1 }]
+        set worst [expr {$side eq "early" ? [tcl::mathfunc::min {*}$offsets] : [tcl::mathfunc::max {*}$offsets]}]
+        set gate [clock_gate_of $net]
+        if {$gate ne "" && [$gate getName] in $early_gates} continue
+        if {$side eq "early"} {
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                set box [[lindex $member 0] getBBox]
+                set sum_x [expr {$sum_x + [$box xMin]}]
+                set sum_y [expr {$sum_y + [$box yMin]}]
+            }
+            set buffer_name [string map {\\ "" [ _ ] _ . _} $net_name]_port_delay_$pass
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+            set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            foreach member $members {
+                set clock_pin [[lindex $member 0] findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $buffer_net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 960 [format "Clock tree: %d port registers on %s at %+.1f ps get delay buffer %s." \
+                [llength $members] $net_name $worst $buffer_name]
+        } else {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                utl::warn FLW 961 [format "Clock tree: %d port registers on %s at %+.1f ps have no leaf buffer to pass." \
+                    [llength $members] $net_name $worst]
+                continue
+            }
+            set upper [[$driver findITerm A] getNet]
+            foreach member $members {
+                set clock_pin [[lindex $member 0] findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $upper
+            }
+            utl::info FLW 962 [format "Clock tree: %d port registers on %s at %+.1f ps moved ahead of %s." \
+                [llength $members] $net_name $worst [$driver getName]]
+        }
+    }
+    global_connect
+    detailed_placement
+    source $::env(MCA_SDC)
+    estimate_parasitics -placement
+}
+utl::info FLW 963 [format "Clock tree: port registers changed in %d passes, mean register arrival %.1f ps at the slow corner." \
+    $changed_passes [mean_clock_arrival core_clk slow]]
 
 # Repair setup and hold, then legalize what moved
 repair_timing_helper

@@ -41,3 +41,55 @@ $buffer setLocation [expr {[$core_box xMin] + 2000}] [expr {([$pin_box yMin] + [
 $buffer setPlacementStatus PLACED
 global_connect
 utl::info FLW 925 "Clock tree: core_clk port net buffered by [[$buffer getMaster] getName]."
+
+# Place each clock gate at the centroid of the flip-flops it clocks, or beside
+# the macro or keep-out that covers that point. Placement pulls a gate toward
+# its enable logic instead: in a trial of this flow the input stage's gate sat
+# 123 um east of its registers at the west edge, and its output net had a
+# 434 ps slew after global route.
+set dbu [$block getDbUnitsPerMicron]
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved 0
+set distance_sum 0.0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set sides [list [list [expr {$x - $x0}] [expr {$x0 - 2 * $dbu}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $dbu}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $dbu}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $dbu}]]]
+        lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
+    }
+    set box [$gate getBBox]
+    set distance_sum [expr {$distance_sum + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    incr moved
+}
+detailed_placement
+utl::info FLW 965 [format "Clock tree: %d clock gates placed at their flip-flops, %.1f um moved on average." \
+    $moved [expr {$moved ? $distance_sum / $moved : 0}]]
