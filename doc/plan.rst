@@ -221,11 +221,19 @@ with clock wires estimated on M5, where they are routed. A ``BUFx12`` at the
 the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked well ahead of the flip-flops. After the
 tree is built, each SRAM gets a ``BUFx4`` beside its clock pin, driven from
-the nearest leaf that is not behind a clock gate. A leaf buffer whose way to
-the centroid of its sinks crosses a macro or the keep-out is moved to that
-centroid, or beside the obstacle that covers it. In run full_aac10d4 such
-leaf nets ran round the keep-out and gave clock slews of up to 193 ps. The
-constraints are then read again against the built tree. The ``fab_clk``
+the nearest leaf that is not behind a clock gate. A leaf buffer that lies
+more than 10 um from the centroid of its sinks, or whose way there crosses a
+macro or the keep-out, is moved to that centroid, or beside the obstacle that
+covers it. In the small gated trees the builder leaves its leaf buffers at
+the branch points of an H-tree, up to 61 um from their sinks in run
+full_8c7a2c6, where such leaf nets gave clock slews of up to 87 ps at the
+typical corner. The constraints are then read again against the built tree.
+The port registers of ``core_clk`` (the first and last flip-flops on the
+paths of its ports, scan ports aside) must be clocked within 50 ps of the
+mean register arrival. The flow brings them within 30 ps at the slow corner
+after the tree is built: a group of port registers on one leaf that is
+clocked early gets a ``BUFx4`` of its own behind that leaf, and a late group
+moves to the input of its leaf buffer. The ``fab_clk``
 tree, far smaller than the ``core_clk`` tree, is delayed at its root by a
 chain of ``BUFx12`` stages until its mean register arrival is within one
 stage of the ``core_clk`` tree's at the slow corner. In shift mode both
@@ -281,7 +289,9 @@ Modes and test
 --------------
 
 There are two modes. In ``func``, ``scan_en`` is 0 and the scan ports are
-idle. In ``shift``, ``scan_en`` is 1 and both clock ports carry
+idle. The paths from ``scan_in`` are false in that mode, because they end
+only at SI pins that ``scan_en`` deselects, so the first flip-flop of a chain
+is not a port register there. In ``shift``, ``scan_en`` is 1 and both clock ports carry
 ``scan_clk``. Every flip-flop but the synchronizers is a scan flip-flop
 (``SDFH``), stitched by placement into 8 chains whose lengths lie within 5%
 of each other. A chain changes clock domain only through a lockup latch.
