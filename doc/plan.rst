@@ -215,7 +215,11 @@ the synchronized reset into its enable, so those registers are clocked
 during reset.
 
 The clock tree is built by the flow's tree builder from ``BUFx12`` cells,
-with clock wires estimated on M5, where they are routed. A ``BUFx12`` at the
+with clock wires estimated on M5, where they are routed. Before it is built,
+each clock gate is placed at the centroid of the flip-flops it clocks.
+Placement pulls a gate toward its enable logic instead, which left the input
+stage's gate 123 um from its registers in a trial, with a 434 ps slew on its
+output net. A ``BUFx12`` at the
 ``core_clk`` pin drives the tree, because the port's ``BUFx2`` driver took
 127 ps over the wire to the tree's root. The SRAM clock pins are taken off
 the clock before the tree is built, since the builder would give them a
@@ -233,7 +237,9 @@ paths of its ports, scan ports aside) must be clocked within 50 ps of the
 mean register arrival. The flow brings them within 30 ps at the slow corner
 after the tree is built: a group of port registers on one leaf that is
 clocked early gets a ``BUFx4`` of its own behind that leaf, and a late group
-moves to the input of its leaf buffer. The ``fab_clk``
+moves to the input of its leaf buffer. Where every port register behind a
+clock gate is early, the gate's own clock input gets the ``BUFx4``, which
+also gives the gate's enable more time. The ``fab_clk``
 tree, far smaller than the ``core_clk`` tree, is delayed at its root by a
 chain of ``BUFx12`` stages until its mean register arrival is within one
 stage of the ``core_clk`` tree's at the slow corner. In shift mode both
