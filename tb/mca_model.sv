@@ -235,8 +235,9 @@ package mca_model_pkg;
       return (table_bitmap_flips[g] >= 2) || (table_field_flips[g] >= 2) || (high_bits != 0);
     endfunction
 
+    // One count per lookup or read, however many of its words were corrected
     function automatic int table_corrections(int g);
-      return int'(table_bitmap_flips[g] == 1) + int'(table_field_flips[g] == 1);
+      return int'(table_bitmap_flips[g] == 1 || table_field_flips[g] == 1);
     endfunction
 
     // Table command, carried out in the slot that the block takes for it
@@ -550,6 +551,10 @@ package mca_model_pkg;
       if (pool_held[index]) begin
         pool_held[index] = 0;
         pool_requested[index] = 1;
+
+        // Count a corrected word even when the other word fails the read, once per read
+        rsp.corrected = 4'(pool_bitmap_flips[index] == 1 || pool_field_flips[index] == 1);
+
         if (pool_bitmap_flips[index] >= 2 || pool_field_flips[index] >= 2) begin
           rsp.error = 1;
         end else begin
@@ -557,7 +562,6 @@ package mca_model_pkg;
           rsp.bitmap = pool_bitmap[index];
           rsp.group = pool_group[index];
           rsp.ptr = pool_ptr[index];
-          rsp.corrected = 4'(int'(pool_bitmap_flips[index] == 1) + int'(pool_field_flips[index] == 1));
         end
       end else begin
         rsp.error = 1;

@@ -1624,6 +1624,41 @@ module mca_tb;
     wait_idle();
   endtask
 
+  // One CORR_COUNT step per access with two faulty words, table and pool
+  task automatic corrected_count_per_access();
+    int g;
+    g = 600;
+    reg_write('h08, 0);
+    expect_corr_count(0, "the clear");
+
+    // Correct both table words in one lookup, then in one table read
+    reg_write('h10, 32'd1 << urange(0, 7));
+    reg_write('h14, 32'h2000 | (32'(urange(0, 19)) << 8));
+    reg_write('h0C, 1);
+    write_group(g, random_bitmap(0, 7, 3), 16'h6000, 1);
+    reg_write('h0C, 0);
+    send(make_desc(g, 64, 2));
+    wait_idle(64);
+    expect_corr_count(1, "one lookup with both table words corrected");
+    reg_write('h8C, 32'(g));
+    reg_check('h88);
+    tick(64);
+    expect_corr_count(2, "one table read with both table words corrected");
+
+    // Read pool entries with one word corrected and the other uncorrectable
+    pool_injected(32'h0300, 32'h40 | 32'(urange(0, 63)));
+    pool_release();
+    expect_corr_count(3, "a pool read with a corrected bitmap word and an uncorrectable field word");
+    pool_injected(32'h0011, 32'h2000 | (32'(urange(0, 26)) << 8));
+    pool_release();
+    expect_corr_count(4, "a pool read with an uncorrectable bitmap word and a corrected field word");
+
+    // Read a pool entry with both words corrected
+    pool_injected(0, 32'h2040 | (32'(urange(0, 26)) << 8) | 32'(urange(0, 63)));
+    pool_release();
+    expect_corr_count(5, "a pool read with both words corrected");
+  endtask
+
   // ECC through the injection registers, table and pool
   task automatic test_ecc();
     int unsigned table_check [13];
@@ -1711,6 +1746,9 @@ module mca_tb;
 
     note("table words with two inverted check bits, every pair");
     table_check_pairs();
+
+    note("both words of one access in error, one count each");
+    corrected_count_per_access();
     audit(1);
   endtask
 

@@ -144,10 +144,13 @@ a 4-thread sign-off run.
   11 bench tests, on the RTL and on the mutant, and were the same. No test
   can catch it, so it is listed here as equivalent; this is an argument and
   a comparison of those runs, not a proof.
-- The reference model counts `CORR_COUNT` differently from the interface
-  description in two cases that no test drives: it adds 2 when both table
-  words of one lookup have a single-bit error, and 0 for a pool read with one
-  corrected and one uncorrectable word, where the RTL adds 1.
+- The `ecc` bench test now drives lookups, table reads and pool reads with
+  both words in error, and the reference model counts each of them once in
+  `CORR_COUNT`, as the interface description gives (it used to add 2, or 0
+  for a pool read with one corrected and one uncorrectable word). One case is
+  still not driven: on a table read with one word corrected and the other
+  uncorrectable, the model expects bit 24 of `TBL_FIELDS` at 0, while the RTL
+  loads 1, which the interface description's wording supports.
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
 - `make views` ran through the make target on the final layout of
