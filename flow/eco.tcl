@@ -72,6 +72,66 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
+# Read the extracted wires again, which the resizer dropped for the nets of
+# the cells it swapped
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+# Repair hold by threshold voltage as well. For each hold miss, the cells of
+# its data path, the launching flip-flop first, move from a low to the regular
+# threshold, each only while its own setup slack stays above the setup margin.
+proc regular_threshold {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base]} { return "" }
+    set cells [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} { return "" }
+    return ${base}_ASAP7_75t_R
+}
+proc setup_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
+set hold_swaps 0
+set hold_targets [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+    get_full_name [get_property $path_end endpoint]
+}]
+puts "eco: [llength $hold_targets] hold misses"
+foreach endpoint $hold_targets {
+    set tried {}
+    while 1 {
+        set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
+        if {$path_end eq "" || [get_property $path_end slack] >= $hold_target} break
+        set candidate ""
+        set points [get_property $path_end points]
+        foreach point [lrange $points 0 end-1] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            set name [get_full_name $cell]
+            if {$name in $tried} continue
+            lappend tried $name
+            set new_master [regular_threshold [get_property $cell ref_name]]
+            if {$new_master ne "" && ![string match HB* [get_property $cell ref_name]]} {
+                set candidate $cell
+                break
+            }
+        }
+        if {$candidate eq ""} break
+        set inst [sta::sta_to_db_inst $candidate]
+        set master [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster [regular_threshold $master]]
+        if {[setup_slack $candidate] < $::env(ECO_SETUP_MARGIN)} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            incr hold_swaps
+        }
+    }
+}
+utl::info FLW 966 "ECO: $hold_swaps threshold-voltage swaps for hold."
+
 # Undo any swap to another cell, then check that only thresholds changed
 set swaps 0
 set undone 0
@@ -103,9 +163,6 @@ if {[llength $other] > 0} {
 }
 
 # Report on the unchanged wires
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
