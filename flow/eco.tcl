@@ -104,7 +104,9 @@ puts "eco: [llength $hold_targets] hold misses"
 foreach endpoint $hold_targets {
     set tried {}
     while 1 {
-        set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
+        set target [get_pins -quiet $endpoint]
+        if {[llength $target] == 0} { set target [get_ports $endpoint] }
+        set path_end [lindex [find_timing_paths -path_delay min -to $target] 0]
         if {$path_end eq "" || [get_property $path_end slack] >= $hold_target} break
         set candidate ""
         set points [get_property $path_end points]
