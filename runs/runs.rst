@@ -252,6 +252,17 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 9,235 (final)
      - full_8c7a2c6.rst
 
+   * - full_60325d1
+     - detailed routing; ECO stopped on an error in its hold pass
+     - not read
+     - -0.041 (extracted, before ECO)
+     - -0.860
+     - -0.019 (extracted, before ECO)
+     - 0
+     - 1 router marker
+     - not read
+     - trials_e7ad30d.rst
+
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_8c7a2c6, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.

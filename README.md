@@ -28,6 +28,18 @@ the free clock, because the gate enabled by the OR of all 64 slices' errors
 missed setup by 33 ps in run full_aac10d4 and repair at three stages could
 not close it.
 
+A second full run, full_60325d1, took the flow of commit `60325d1` from
+synthesis through detailed routing and stopped in its ECO stage, so it has
+no final layout and no sign-off run. It carries the fixes for the misses of
+full_8c7a2c6: clock gates placed at their flip-flops, leaf buffers at their
+sinks, port registers balanced after the tree, false paths from `scan_in` in
+functional mode, a channel between the pool SRAMs and a second slew repair
+after global route. Its detailed routing left 1 marker (M1), and the pool
+SRAM marker is gone. On the routed database, with extracted wires, setup
+read -40.5 ps and hold -19.2 ps before the ECO, whose new hold pass stopped
+at an output port (fixed in commit `b3830b7`, not yet run). The table below
+still gives full_8c7a2c6 ([runs/trials_e7ad30d.rst](runs/trials_e7ad30d.rst)).
+
 ## Targets and results
 
 | target | requirement | measured | source |
@@ -81,8 +93,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `e8de7d6` passed in 24 minutes on 8 threads, beside
-a 4-thread sign-off run.
+fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
+12-thread global route.
 
 ## Layout of the repository
 
@@ -99,6 +111,10 @@ a 4-thread sign-off run.
 | `runs/` | the table of runs, their records and the layout picture |
 
 ## Open items and known weaknesses
+
+- Run full_60325d1 stopped in the ECO stage, and its fixes are judged only
+  up to detailed routing. The ECO and final stages and the whole sign-off run
+  must be run again on it with commit `b3830b7`.
 
 - Every check that the whole sign-off run of full_8c7a2c6 failed is in
   `signoff/pending` with its figure and cause: the skew of 24 port
