@@ -267,11 +267,13 @@ package mca_model_pkg;
       end else begin
         if (!table_written[g]) error($sformatf("bench: table read of unwritten group %0d", g));
         corr_count += table_corrections(g);
+
+        // A word corrected beside an uncorrectable one still sets bit 24
         if (table_bitmap_flips[g] >= 2 || table_field_flips[g] >= 2) begin
           tbl_lo_mask = '0;
           tbl_hi_mask = '0;
           tbl_fields_mask = 32'hFF00_0000;
-          tbl_fields = {6'd0, 1'b1, 1'b0, 24'd0};
+          tbl_fields = {6'd0, 1'b1, table_corrections(g) != 0, 24'd0};
         end else begin
           tbl_lo = table_bitmap[g][31:0];
           tbl_hi = table_bitmap[g][63:32];

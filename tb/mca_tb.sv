@@ -1659,6 +1659,61 @@ module mca_tb;
     expect_corr_count(5, "a pool read with both words corrected");
   endtask
 
+  // Table reads and lookups with one word corrected and the other uncorrectable
+  task automatic corrected_beside_uncorrectable();
+    int unsigned case_check [4];
+    int unsigned case_data [4];
+    string case_name [4];
+    logic [31:0] fields;
+    int first;
+    int second;
+    int g;
+
+    // Bitmap word corrected, field word uncorrectable
+    first = urange(0, 5);
+    second = (first + urange(1, 5)) % 6;
+    case_check[0] = (32'd1 << (8 + first)) | (32'd1 << (8 + second));
+    case_data[0] = 32'h40 | 32'(urange(0, 63));
+    case_name[0] = "bitmap data bit corrected, two field check bits";
+    case_check[1] = (32'd1 << urange(0, 7)) | (32'd1 << (8 + urange(0, 5)));
+    case_data[1] = 32'h2000 | (32'(urange(0, 19)) << 8);
+    case_name[1] = "bitmap check bit corrected, a field data bit and a field check bit";
+
+    // Field word corrected, bitmap word uncorrectable
+    first = urange(0, 7);
+    second = (first + urange(1, 7)) % 8;
+    case_check[2] = (32'd1 << first) | (32'd1 << second);
+    case_data[2] = 32'h2000 | (32'(urange(0, 19)) << 8);
+    case_name[2] = "field data bit corrected, two bitmap check bits";
+    case_check[3] = (32'd1 << urange(0, 7)) | (32'd1 << (8 + urange(0, 5)));
+    case_data[3] = 32'h40 | 32'(urange(0, 63));
+    case_name[3] = "field check bit corrected, a bitmap data bit and a bitmap check bit";
+
+    reg_write('h08, 0);
+    expect_corr_count(0, "the clear");
+    for (int c = 0; c < 4; c++) begin
+      g = 610 + c;
+      note($sformatf("group %0d: %s (INJ_CHECK 0x%04h, INJ_DATA 0x%04h)", g, case_name[c], case_check[c], case_data[c]));
+      reg_write('h10, case_check[c]);
+      reg_write('h14, case_data[c]);
+      reg_write('h0C, 1);
+      write_group(g, random_bitmap(0, 7, 3), 16'h6100 + 16'(c), 1);
+      reg_write('h0C, 0);
+
+      reg_write('h8C, 32'(g));
+      reg_read('h88, fields);
+      note($sformatf("table read: TBL_FIELDS 0x%08h, corrected %0d, uncorrectable %0d", fields, fields[24], fields[25]));
+      tick(64);
+      expect_corr_count(2 * c + 1, $sformatf("the table read of group %0d", g));
+
+      send(make_desc(g, 64, c));
+      wait_idle(64);
+      expect_corr_count(2 * c + 2, $sformatf("the lookup of group %0d", g));
+    end
+    reg_write('h10, 0);
+    reg_write('h14, 0);
+  endtask
+
   // ECC through the injection registers, table and pool
   task automatic test_ecc();
     int unsigned table_check [13];
@@ -1749,6 +1804,9 @@ module mca_tb;
 
     note("both words of one access in error, one count each");
     corrected_count_per_access();
+
+    note("one table word corrected and the other uncorrectable");
+    corrected_beside_uncorrectable();
     audit(1);
   endtask
 
