@@ -1,15 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set ::clock_tree_built 1
-source $::env(MCA_SDC)
-
-# Time hold between the two functional clocks, as shift mode does, where one
-# scan clock drives both ports. The routed stage's constraints may still
-# hold the exceptions that the flow's constraints now leave out.
-unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -31,6 +23,19 @@ proc annotate {name} {
 }
 estimate_parasitics -placement
 annotate 5_4_eco_before
+
+# Read the constraints again on the extracted wires. The port delays count
+# from the registers' mean clock arrival, taken when the file is read, and
+# read before extraction, they failed eight clock-gate enables that sign-off
+# passes (run full_60325d1).
+set ::clock_tree_built 1
+source $::env(MCA_SDC)
+
+# Time hold between the two functional clocks, as shift mode does, where one
+# scan clock drives both ports. The routed stage's constraints may still
+# hold the exceptions that the flow's constraints now leave out.
+unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -84,20 +84,26 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-# Timing ECO on the routed database by threshold-voltage swaps alone. The
-# repaired database takes the place of 5_route.odb, and the unrepaired one is
-# kept beside it.
+# Timing ECO on the routed database by threshold-voltage swaps alone. It
+# starts from the filled routing each time and writes the repaired database
+# as 5_route.odb, which the final stage reads.
 ECO_SETUP_MARGIN := 20
+ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=3 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58
 
 eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_apply.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
-	@cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb
+	@echo "flow: timing ECO, clock slew at the typical corner"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_typical \
+		ECO_CLOSE_CORNERS=typical $(ECO_CLOSE)
+	@echo "flow: timing ECO, slew and setup at the slow corner, hold at the fast"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
+		ECO_CLOSE_CORNERS="slow fast" $(ECO_CLOSE)
 	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 

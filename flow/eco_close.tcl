@@ -1,0 +1,190 @@
+# Last threshold-voltage swaps on the routed database
+
+# Read the corners of this pass, each with its own Liberty. The clock pass
+# reads the typical corner alone, where the clock slew limit applies.
+set corners $::env(ECO_CLOSE_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+    set variable "[string toupper $corner]_LIB_FILES"
+    foreach lib $::env($variable) {
+        read_liberty -corner $corner $lib
+    }
+}
+set database $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $database
+set block [ord::get_db_block]
+
+# Annotate the extracted wires. A swap changes no wire, so the extraction
+# made before the first swaps still holds.
+foreach corner $corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+# Read the constraints once the wires are annotated. The port delays count
+# from the registers' mean clock arrival, taken when the file is read.
+set ::clock_tree_built 1
+source $::env(MCA_SDC)
+unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set hold_margin $::env(ECO_CLOSE_HOLD_MARGIN)
+set setup_target $::env(ECO_CLOSE_SETUP_TARGET)
+set slvt_limit 0.27
+# Aim under the kit's 60 ps clock slew limit, which sign-off reads on its
+# own extraction, 0.7 ps over this one's on run full_60325d1
+set clock_slew_limit $::env(ECO_CLOSE_CLOCK_SLEW)
+
+# Count the SLVT cells, which must stay under the specification's share
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_count }
+}
+
+# Next faster threshold voltage of a cell that the approved list allows
+proc faster_master {master} {
+    set order {R L L SL}
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} { return "" }
+    if {$flavor eq "SL"} { return "" }
+    set new_master ${base}_ASAP7_75t_[dict get $order $flavor]
+    set cells [get_lib_cells -quiet */$new_master]
+    if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} { return "" }
+    return $new_master
+}
+
+# Worst hold slack at the cell's output pins, in ps
+proc hold_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Swap a cell one threshold step faster and return its old master, or ""
+proc swap_faster {cell} {
+    global slvt_count cell_count slvt_limit
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set new_master [faster_master $master]
+    if {$new_master eq ""} { return "" }
+    if {[string match *_SL $new_master] && ($slvt_count + 1.0) / $cell_count > $slvt_limit} { return "" }
+    replace_cell $cell [lindex [get_lib_cells */$new_master] 0]
+    if {[string match *_SL $new_master]} { incr slvt_count }
+    return $master
+}
+proc swap_back {cell master} {
+    global slvt_count
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+# Pins over a slew limit, from the timer's own check
+proc slew_violators {} {
+    set text [sta::with_output_to_variable report { report_check_types -max_slew -violators -no_line_splits }]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 971 "ECO: slew report line not understood: $line"
+        }
+    }
+    return $pins
+}
+
+set swaps {}
+proc keep {cell master} {
+    global swaps
+    set inst [sta::sta_to_db_inst $cell]
+    lappend swaps [list [$inst getName] $master [[$inst getMaster] getName]]
+    puts "eco: [$inst getName] from $master to [[$inst getMaster] getName]"
+}
+
+# Strengthen the driver of each pin over its slew limit. At the typical
+# corner only register clock pins are held, to the kit's clock slew limit.
+if {$corners eq "typical"} {
+    set slew_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slew_pins [get_full_name $pin] }
+    }
+} else {
+    set slew_pins [slew_violators]
+}
+puts "eco: [llength $slew_pins] pins over the slew limit at $corners"
+foreach name $slew_pins {
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    while 1 {
+        set before [get_property $pin slew_max]
+        set master [swap_faster $cell]
+        if {$master eq ""} break
+        if {[get_property $pin slew_max] >= $before || [hold_slack $cell] < $hold_margin} {
+            swap_back $cell $master
+            break
+        }
+        keep $cell $master
+    }
+    puts [format "eco: %s at %.1f ps, driver %s %s" $name [get_property $pin slew_max] \
+        [get_full_name $cell] [get_property $cell ref_name]]
+}
+
+# Mend the last setup misses, the largest cell delay of each path first,
+# keeping a swap only while it gains and leaves the cell's hold slack
+if {$corners ne "typical"} {
+    set setup_ends [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
+        get_full_name [get_property $path_end endpoint]
+    }]
+    puts "eco: [llength $setup_ends] setup misses below $setup_target ps"
+    foreach endpoint $setup_ends {
+        set target [get_pins -quiet $endpoint]
+        if {[llength $target] == 0} { set target [get_ports $endpoint] }
+        set tried {}
+        while 1 {
+            set path_end [lindex [find_timing_paths -path_delay max -to $target] 0]
+            set slack [get_property $path_end slack]
+            if {$slack >= $setup_target} break
+            set stages {}
+            set previous ""
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                    lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+                }
+                set previous $arrival
+            }
+            set swapped 0
+            foreach stage [lsort -real -decreasing -index 1 $stages] {
+                set name [lindex $stage 0]
+                if {$name in $tried} continue
+                lappend tried $name
+                set cell [get_cells $name]
+                set master [swap_faster $cell]
+                if {$master eq ""} continue
+                set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
+                if {$new_slack <= $slack || [hold_slack $cell] < $hold_margin} {
+                    swap_back $cell $master
+                    continue
+                }
+                keep $cell $master
+                set swapped 1
+                break
+            }
+            if {!$swapped} break
+        }
+        puts [format "eco: %s setup slack %.1f ps" $endpoint [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]]
+    }
+}
+
+puts "eco: [llength $swaps] swaps at $corners, SLVT share [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]%"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $database
