@@ -35,12 +35,14 @@ set slvt_limit 0.27
 # own extraction, 0.7 ps over this one's on run full_60325d1
 set clock_slew_limit $::env(ECO_CLOSE_CLOCK_SLEW)
 
-# Count the SLVT cells, which must stay under the specification's share
+# Count the SLVT share of the logic cells, taps, fill and SRAMs aside
 set cell_count 0
 set slvt_count 0
 foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![string match *_ASAP7_75t_* $master]} continue
     incr cell_count
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_count }
+    if {[string match *_SL $master]} { incr slvt_count }
 }
 
 # Next faster threshold voltage of a cell that the approved list allows
