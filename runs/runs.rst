@@ -253,18 +253,18 @@ mutants caught. Coverage has been part of the CI test since this run.
      - full_8c7a2c6.rst
 
    * - full_60325d1
-     - detailed routing; ECO stopped on an error in its hold pass
-     - not read
-     - -0.041 (extracted, before ECO)
-     - -0.860
-     - -0.019 (extracted, before ECO)
+     - final layout after the threshold-voltage ECO of commit ``936888b``, GDS, whole sign-off run
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
      - 0
-     - 1 router marker
-     - not read
-     - trials_e7ad30d.rst
+     - +0.0005 both modes (FF)
+     - 0
+     - 1 router marker; 0 from the DRC deck
+     - 9,223 (final)
+     - full_60325d1.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_8c7a2c6, made by ``make picture-final``. ``runs/signoff.csv`` holds
+full_60325d1, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
