@@ -160,8 +160,8 @@ The marker lies where four cells meet across two row boundaries, all
 between x = 73.60 and 74.36 um. ``_083780_`` (``NAND5xp2``) drives
 ``_025309_`` to ``_083785_`` (``AND4x1``) in the row above, and
 ``_083786_`` (``MAJIxp5``), beside it, drives ``_025315_`` to
-``_083788_`` (``AO21x1``) in the row below. Both nets are a few hundred
-nanometres long and use M1 between abutted pins. Moving one of the four
+``_083788_`` (``AO21x1``) in the row below. Each net joins two cells
+that touch. Moving one of the four
 cells by a few sites, then routing again, is the likely fix; it was not
 tried.
 
