@@ -30,6 +30,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set hold_margin $::env(ECO_CLOSE_HOLD_MARGIN)
 set setup_target $::env(ECO_CLOSE_SETUP_TARGET)
+set hold_target $::env(ECO_CLOSE_HOLD_TARGET)
+set setup_margin $::env(ECO_CLOSE_SETUP_MARGIN)
 set slvt_limit 0.27
 # Aim under the kit's 60 ps clock slew limit, which sign-off reads on its
 # own extraction, 0.7 ps over this one's on run full_60325d1
@@ -82,7 +84,32 @@ proc swap_back {cell master} {
     global slvt_count
     set inst [sta::sta_to_db_inst $cell]
     if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
+    if {[string match *_SL $master]} { incr slvt_count }
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+# Swap a cell one threshold step slower and return its old master, or ""
+proc swap_slower {cell} {
+    global slvt_count
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavor]} { return "" }
+    set new_master ${base}_ASAP7_75t_[dict get {SL L L R} $flavor]
+    set cells [get_lib_cells -quiet */$new_master]
+    if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} { return "" }
+    replace_cell $cell [lindex $cells 0]
+    if {$flavor eq "SL"} { incr slvt_count -1 }
+    return $master
+}
+
+# Worst setup slack at the cell's output pins, in ps
+proc setup_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
 }
 
 # Pins over a slew limit, from the timer's own check
@@ -182,6 +209,48 @@ if {$corners ne "typical"} {
             if {!$swapped} break
         }
         puts [format "eco: %s setup slack %.1f ps" $endpoint [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]]
+    }
+}
+
+# Widen the thinnest hold slacks, the launching cell first, by slower
+# thresholds while the cell keeps the setup margin. The fast corner's hold
+# slack read +0.5 ps on run full_60325d1, and flat timing at a top level
+# can take 4 to 6 ps more.
+if {$corners ne "typical"} {
+    set hold_ends [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+        get_full_name [get_property $path_end endpoint]
+    }]
+    puts "eco: [llength $hold_ends] hold slacks below $hold_target ps"
+    foreach endpoint $hold_ends {
+        set target [get_pins -quiet $endpoint]
+        if {[llength $target] == 0} { set target [get_ports $endpoint] }
+        set tried {}
+        while 1 {
+            set path_end [lindex [find_timing_paths -path_delay min -to $target] 0]
+            set slack [get_property $path_end slack]
+            if {$slack >= $hold_target} break
+            set swapped 0
+            foreach point [lrange [get_property $path_end points] 0 end-1] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {$name in $tried} continue
+                lappend tried $name
+                set master [swap_slower $cell]
+                if {$master eq ""} continue
+                set new_slack [get_property [lindex [find_timing_paths -path_delay min -to $target] 0] slack]
+                if {$new_slack <= $slack || [setup_slack $cell] < $setup_margin} {
+                    swap_back $cell $master
+                    continue
+                }
+                keep $cell $master
+                set swapped 1
+                break
+            }
+            if {!$swapped} break
+        }
+        puts [format "eco: %s hold slack %.1f ps" $endpoint [get_property [lindex [find_timing_paths -path_delay min -to $target] 0] slack]]
     }
 }
 

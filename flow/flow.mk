@@ -88,7 +88,8 @@ route: cts
 # starts from the filled routing each time and writes the repaired database
 # as 5_route.odb, which the final stage reads.
 ECO_SETUP_MARGIN := 20
-ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=3 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58
+ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
+	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
 
 eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
