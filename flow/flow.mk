@@ -86,7 +86,8 @@ route: cts
 
 # Timing ECO on the routed database by threshold-voltage swaps alone. It
 # starts from the filled routing each time and writes the repaired database
-# as 5_route.odb, which the final stage reads.
+# as 5_route.odb, which the final stage reads. Its database is removed first,
+# so that a failed ECO is never taken as done.
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
@@ -95,6 +96,7 @@ eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
+	@rm -f $@
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
