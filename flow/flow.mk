@@ -19,6 +19,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# A recipe that fails leaves no target behind, so that a half-done ECO is
+# never taken as up to date
+.DELETE_ON_ERROR:
+
 .PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
@@ -86,8 +90,7 @@ route: cts
 
 # Timing ECO on the routed database by threshold-voltage swaps alone. It
 # starts from the filled routing each time and writes the repaired database
-# as 5_route.odb, which the final stage reads. Its database is removed first,
-# so that a failed ECO is never taken as done.
+# as 5_route.odb, which the final stage reads.
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
@@ -96,7 +99,6 @@ eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
-	@rm -f $@
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
