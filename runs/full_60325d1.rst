@@ -7,9 +7,9 @@ port registers balanced after the tree, false paths from ``scan_in`` in
 functional mode, a channel between the pool SRAMs and a second slew repair
 after global route. Synthesis and placement ran on 8 threads, the clock
 tree and routing on 12. The stages up to detailed routing are described
-in ``trials_e7ad30d.rst``. The ECO and final stages ran twice, first with
-commit ``b3830b7`` and then with commit ``936888b``, which the figures
-below come from unless noted.
+in ``trials_e7ad30d.rst``. The ECO and final stages ran three times, with
+commits ``b3830b7``, ``936888b`` and ``4e31ef8``. The figures below come
+from the last unless noted.
 
 ECO of commit b3830b7
 ---------------------
@@ -72,13 +72,38 @@ The last path runs through two ``HB1xp67`` cells that the slew repair had
 used as wire repeaters (``wire27244``, ``wire27245``), 100 ps between
 them.
 
+Hold margin
+-----------
+
+The ECO of ``936888b`` left the fast corner's hold slack at +0.5 ps, from
+``u_admit.charge[6]`` to ``g_dest[33]``'s depth register. Commit
+``4e31ef8`` adds a hold pass to ``flow/eco_close.tcl``: for each slack
+under 5 ps it moves a cell of the data path, the launching cell first,
+one threshold step slower, and keeps the swap only while the slack gains
+and the cell keeps 10 ps of setup slack.
+
+::
+
+    eco: 1 hold slacks below 5 ps
+    eco: place18054 from BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_R
+    eco: g_dest[33].g_slice.u_dest.depth[7]$_SDFF_PN0_/D hold slack 6.7 ps
+    eco: 5 swaps at slow fast, SLVT share 21.6%
+    worst slack max -922.43
+
+The session's own last report read -922 ps of setup after its swaps, while
+the final stage's report on the same database reads +5.37 ps and sign-off
++5.4 ps. The cause of that reading was not found. The same passes, run on
+a database that already held the earlier swaps, read +5.37 ps, so the
+ECO's closing figures are not used; the final report and sign-off are.
+
 Sign-off
 --------
 
-``signoff run signoff/mca.toml -j 6 --record`` on the final layout:
-SIGNOFF FAIL, 25 checks passed. The routing check fails on the M1 marker;
-the clocks and electrical checks failed only on pending rows that nothing
-failed under any more, which are now removed.
+``signoff run signoff/mca.toml -j 4 --record`` on the final layout of the
+ECO of ``4e31ef8``: SIGNOFF OPEN, 27 checks passed, and the routing check
+open on the pending M1 marker alone. The ECO of ``936888b`` had given
+SIGNOFF FAIL with 25 passed, the clocks and electrical checks failing only
+on pending rows that nothing failed under any more.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +111,7 @@ failed under any more, which are now removed.
    * - item
      - full_8c7a2c6
      - full_60325d1, ECO of ``b3830b7``
-     - full_60325d1, ECO of ``936888b``
+     - full_60325d1, ECO of ``4e31ef8``
    * - setup, func, SS / TT / FF
      - +10.2 / +130.0 / +148.7 ps
      - -7.3 ps at SS, 1 endpoint
@@ -94,7 +119,7 @@ failed under any more, which are now removed.
    * - hold, func, SS / TT / FF
      - +27.9 / +19.6 / +1.4 ps
      - pass
-     - +21.2 / +16.7 / +0.5 ps
+     - +21.2 / +16.7 / +6.7 ps (+0.5 ps at FF with the ECO of ``936888b``)
    * - port registers, core_clk, SS / TT / FF
      - 110 / 85.6 / 70.5 ps, 24 over
      - pass
@@ -124,7 +149,8 @@ failed under any more, which are now removed.
      - not read
      - 79,564, 21.6%
 
-The own checks (``make own-checks``) all pass on this layout: the cell
+The own checks (``make own-checks``) all passed on the layout of the ECO
+of ``936888b``: the cell
 audit of every stage (SLVT 27.1% synthesized, 19.5% placed, 21.6% final),
 the four-state reset simulation, the scan shift simulation of the final
 netlist, the chain check (849 to 850 flip-flops), the clock report at
@@ -168,8 +194,8 @@ tried.
 Not checked
 -----------
 
-The hold slack at the fast corner, +0.5 ps, leaves no margin for the 4 to
-6 ps that flat timing at a top level can add. The ECO's SLVT guard counted
+The hold slack at the fast corner, +6.7 ps, is just over the 4 to 6 ps
+that flat timing at a top level can add. The ECO's SLVT guard counted
 fill and taps among the cells in this run; the flow now counts logic cells,
 as the audit does. The guard did not act here, since the share stayed at
 21.6%. ``make signoff`` from a clean checkout was started on commit

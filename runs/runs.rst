@@ -253,11 +253,11 @@ mutants caught. Coverage has been part of the CI test since this run.
      - full_8c7a2c6.rst
 
    * - full_60325d1
-     - final layout after the threshold-voltage ECO of commit ``936888b``, GDS, whole sign-off run
+     - final layout after the threshold-voltage ECO of commit ``4e31ef8``, GDS, whole sign-off run (SIGNOFF OPEN)
      - 79,564 (final)
      - +0.005 (sign-off, func, SS)
      - 0
-     - +0.0005 both modes (FF)
+     - +0.0067 both modes (FF)
      - 0
      - 1 router marker; 0 from the DRC deck
      - 9,223 (final)

@@ -14,13 +14,12 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 The design is **not signed off**. Run full_60325d1 took the full-size
 design from synthesis to a routed, filled final layout and GDS with the
 flow of commit `60325d1` and the threshold-voltage ECO of commit
-`936888b`, and the whole `signoff run` on it gave SIGNOFF FAIL with 25
-checks passed. Its one open item is a single M1 spacing marker that
+`4e31ef8`, and the whole `signoff run` on it gave SIGNOFF OPEN: 27 checks
+passed, and the routing check is open on a single M1 spacing marker that
 detailed routing left between two signal nets, listed in
 `signoff/pending`. Setup, hold, port skew, clock slew, signal slew, IR
-drop, DRC, LVS and every own check pass on that layout. The figures below
-come from that run unless another run is named (records in
-[runs/](runs/runs.rst)).
+drop, DRC and LVS pass on that layout. The figures below come from that
+run unless another run is named (records in [runs/](runs/runs.rst)).
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -32,9 +31,9 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +163.7 ps at TT, +235.7 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +0.5 ps at FF | sign-off, run full_60325d1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +163.7 ps at TT, +235.7 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +6.7 ps at FF | sign-off, run full_60325d1 |
 | fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_60325d1 |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +0.5 ps at FF; output hold passes | sign-off, run full_60325d1 |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +6.7 ps at FF; output hold passes | sign-off, run full_60325d1 |
 | uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_60325d1 |
 | throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_60325d1 |
 | latency | at most 12 cycles | 9 cycles | every bench run, run full_60325d1 |
@@ -108,16 +107,21 @@ fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
   second, so that trial was stopped and is not in the flow
   (`runs/full_60325d1.rst`). A fix needs a cell move or a different
   route at that spot, and a clean detailed routing after it.
-- The hold slack at the fast corner is +0.5 ps (func and shift, into
-  `g_dest[33]`'s depth register), with no margin for the 4 to 6 ps that
-  flat timing at a top level can add. Setup at the slow corner is +5.4 ps.
+- The hold slack at the fast corner is +6.7 ps (func and shift, into
+  `g_dest[33]`'s depth register), just over the 4 to 6 ps that flat timing
+  at a top level can add. Setup at the slow corner is +5.4 ps.
+- The ECO's last session read -922 ps of setup after its swaps, while the
+  final report and sign-off read +5.4 ps on the same database. Its own
+  closing figures are therefore not used, and the cause was not found
+  (`runs/full_60325d1.rst`).
 - `make signoff` has not yet finished from a clean checkout. A run on a
   fresh clone of commit `3c2c8c3` was started in this session (12 threads)
   and was still in detailed routing when this README was written. That
   commit has the older ECO, whose constraints were read before
   extraction. For full_60325d1, `make place` and `make final` ran in one
-  build folder, the ECO and final stages again with commit `936888b`, and
-  the sign-off run and `make own-checks` were run on that layout.
+  build folder, the ECO and final stages again with commits `936888b` and
+  `4e31ef8`, and the sign-off run and `make own-checks` were run on those
+  layouts.
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
@@ -126,8 +130,8 @@ fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
   session leaves the database unwritten, because the resizer takes the
   wires off every swapped cell's nets; a second session makes the swaps,
   and two more sessions (`flow/eco_close.tcl`) judge clock slew at the
-  typical corner and slew and setup at the slow corner on the extracted
-  wires, with a hold guard at the fast corner.
+  typical corner, then slew, setup and hold margins at the slow and fast
+  corners, on the extracted wires.
 - The slew repair used `HB1xp67` delay cells as wire repeaters
   (`wire27244`, `wire27245`, 100 ps on the last setup path of
   full_60325d1). The ECO moved one to SLVT; the repair's cell choice is not
