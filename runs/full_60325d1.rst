@@ -149,8 +149,8 @@ on pending rows that nothing failed under any more.
      - not read
      - 79,564, 21.6%
 
-The own checks (``make own-checks``) all passed on the layout of the ECO
-of ``936888b``: the cell
+The own checks (``make own-checks``) all pass on the layouts of the ECOs
+of ``936888b`` and ``4e31ef8``, with the same figures: the cell
 audit of every stage (SLVT 27.1% synthesized, 19.5% placed, 21.6% final),
 the four-state reset simulation, the scan shift simulation of the final
 netlist, the chain check (849 to 850 flip-flops), the clock report at

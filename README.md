@@ -164,9 +164,8 @@ fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
 - `make views` ran through the make target on the final layout of
-  full_8c7a2c6 (each corner in its own session, 6 minutes), not yet on
-  that of full_60325d1; it also merged the GDS again from the same final
-  DEF.
+  full_60325d1 with the ECO of `4e31ef8` (each corner in its own session,
+  8 minutes); it also merged the GDS again from the same final DEF.
 - The flow's stage targets decide by file dates, and the functional SDC is
   an input of synthesis, so an edited constraint file makes any stage
   target, `make own-checks` included, rebuild from synthesis. On a finished
