@@ -263,6 +263,17 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 9,223 (final)
      - full_60325d1.rst
 
+   * - clean_3c2c8c3
+     - final layout, GDS, whole sign-off run (SIGNOFF FAIL); own checks not finished in the session
+     - 79,564 (final)
+     - -0.007 (sign-off, func, SS)
+     - -0.007
+     - pass
+     - 0
+     - 1 router marker
+     - not read
+     - clean_3c2c8c3.rst
+
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_60325d1, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.

@@ -80,8 +80,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
-12-thread global route.
+fresh clone of commit `5015fb2`, with an empty `HOME`, passed in 24 minutes
+on 8 threads, beside the final stage and sign-off run of another build.
 
 ## Layout of the repository
 
@@ -114,14 +114,20 @@ fresh clone of commit `5076a02` passed in 21 minutes on 8 threads, beside a
   final report and sign-off read +5.4 ps on the same database. Its own
   closing figures are therefore not used, and the cause was not found
   (`runs/full_60325d1.rst`).
-- `make signoff` has not yet finished from a clean checkout. A run on a
-  fresh clone of commit `3c2c8c3` was started in this session (12 threads)
-  and was still in detailed routing when this README was written. That
-  commit has the older ECO, whose constraints were read before
-  extraction. For full_60325d1, `make place` and `make final` ran in one
-  build folder, the ECO and final stages again with commits `936888b` and
-  `4e31ef8`, and the sign-off run and `make own-checks` were run on those
-  layouts.
+- `make signoff FLOW_THREADS=12` on a fresh clone of commit `3c2c8c3` was
+  started in this session and rebuilt full_60325d1 from nothing: the same
+  legalized placement (516,224.5 um), the same global route (786,190 um,
+  worst slack -27.02 ps), the same single M1 marker after detailed routing,
+  the same ECO figures as the first ECO of full_60325d1 (that commit has
+  the older ECO), and the same sign-off result on its final layout,
+  SIGNOFF FAIL with setup -7.3 ps at one endpoint, 3 slew pins, one clock
+  pin at 60.67 ps and the M1 marker (record `runs/clean_3c2c8c3.rst`).
+  Its own checks had not finished when this README was written, so no run
+  of `make signoff` from a clean checkout has yet been seen to end. Its
+  detailed routing was held for 53 minutes while a routing trial ran.
+  For full_60325d1, `make place` and `make final` ran in one build folder,
+  the ECO and final stages again with commits `936888b` and `4e31ef8`, and
+  the sign-off run and `make own-checks` were run on those layouts.
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
