@@ -52,9 +52,21 @@ It rebuilt run full_60325d1 exactly, stage by stage:
 The elapsed time of detailed routing includes the 53 minutes it was held.
 
 The sign-off run's other failures are the pending rows of commit
-``3c2c8c3`` that nothing failed under (port skew and the M4 marker). The
-cell audit of every stage passed (SLVT 27.1% synthesized, 21.5% final).
-The rest of the own checks were still running when the session's records
-were written, so ``make signoff`` has not yet been seen to end from a
-clean checkout. The misses are those that commits ``936888b`` and
-``4e31ef8`` mend in run full_60325d1.
+``3c2c8c3`` that nothing failed under (port skew and the M4 marker).
+``make own-checks`` then ran in the same command: the cell audit of every
+stage (SLVT 27.1% synthesized, 21.5% final), the four-state reset
+simulation (60 passed, 0 failed), the scan shift simulation and the chain
+check (849 to 850 flip-flops), the floorplan check and the clock report's
+bad input passed, and the clock report failed at the typical corner on the
+same clock pin as sign-off:
+
+::
+
+    clock_report: FAIL: core_clk: clock slew 60.7 ps is over 60 ps
+    Command exited with non-zero status 2
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 5:00:59
+
+``make signoff`` thus ran end to end from a clean checkout in 5 hours,
+53 minutes of it held, and failed on the misses that commits ``936888b``
+and ``4e31ef8`` mend in run full_60325d1. Those commits have not been run
+from a clean checkout.

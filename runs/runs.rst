@@ -264,7 +264,7 @@ mutants caught. Coverage has been part of the CI test since this run.
      - full_60325d1.rst
 
    * - clean_3c2c8c3
-     - final layout, GDS, whole sign-off run (SIGNOFF FAIL); own checks not finished in the session
+     - ``make signoff`` end to end: final layout, GDS, whole sign-off run (SIGNOFF FAIL), own checks (clock report fails at TT)
      - 79,564 (final)
      - -0.007 (sign-off, func, SS)
      - -0.007

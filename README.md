@@ -122,9 +122,11 @@ on 8 threads, beside the final stage and sign-off run of another build.
   the older ECO), and the same sign-off result on its final layout,
   SIGNOFF FAIL with setup -7.3 ps at one endpoint, 3 slew pins, one clock
   pin at 60.67 ps and the M1 marker (record `runs/clean_3c2c8c3.rst`).
-  Its own checks had not finished when this README was written, so no run
-  of `make signoff` from a clean checkout has yet been seen to end. Its
-  detailed routing was held for 53 minutes while a routing trial ran.
+  The own checks that followed passed but for the clock report at the
+  typical corner (the same 60.7 ps clock pin). The command ran end to end
+  in 5 hours, 53 minutes of it with detailed routing held while a routing
+  trial ran. Commits `936888b` and `4e31ef8`, which mend those misses in
+  full_60325d1, have not yet been run from a clean checkout.
   For full_60325d1, `make place` and `make final` ran in one build folder,
   the ECO and final stages again with commits `936888b` and `4e31ef8`, and
   the sign-off run and `make own-checks` were run on those layouts.
