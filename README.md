@@ -99,7 +99,7 @@ on 8 threads, beside the final stage and sign-off run of another build.
 
 ## Open items and known weaknesses
 
-- The one check that the whole sign-off run of full_60325d1 failed is in
+- The one check that the whole sign-off run of full_60325d1 left open is in
   `signoff/pending`: an M1 spacing marker between the wires of `_025309_`
   and `_025315_` at 73.971 111.447 um, which detailed routing kept through
   all 64 of its iterations. Routing the two nets again on the routed
@@ -114,8 +114,8 @@ on 8 threads, beside the final stage and sign-off run of another build.
   final report and sign-off read +5.4 ps on the same database. Its own
   closing figures are therefore not used, and the cause was not found
   (`runs/full_60325d1.rst`).
-- `make signoff FLOW_THREADS=12` on a fresh clone of commit `3c2c8c3` was
-  started in this session and rebuilt full_60325d1 from nothing: the same
+- `make signoff FLOW_THREADS=12` on a fresh clone of commit `3c2c8c3`
+  rebuilt full_60325d1 from nothing: the same
   legalized placement (516,224.5 um), the same global route (786,190 um,
   worst slack -27.02 ps), the same single M1 marker after detailed routing,
   the same ECO figures as the first ECO of full_60325d1 (that commit has
