@@ -88,15 +88,16 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-# Timing ECO on the routed database by threshold-voltage swaps alone. It
-# starts from the filled routing each time and writes the repaired database
-# as 5_route.odb, which the final stage reads.
+# Timing ECO on the routed database by threshold-voltage swaps alone, then
+# the routing repair at the router's markers. The ECO starts from the
+# filled routing each time; the repair writes its database as 5_route.odb,
+# which the final stage reads.
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
 
 eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
@@ -109,7 +110,21 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	@echo "flow: timing ECO, slew and setup at the slow corner, hold at the fast"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
 		ECO_CLOSE_CORNERS="slow fast" $(ECO_CLOSE)
-	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	@touch $@
+
+# Routing repair in two rounds, each in a session of its own: the nets at
+# each marker with those of the cells within 0.5 um, then within 2 um of
+# what is left
+$(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/route_repair.tcl
+	@echo "flow: routing repair at the router's markers, first round"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_1 \
+		REPAIR_IN=5_4_eco.odb REPAIR_IN_RPT=5_route_drc.rpt REPAIR_WINDOW=0.5 \
+		REPAIR_OUT=5_5_repair_1.odb REPAIR_OUT_RPT=5_5_repair_1_drc.rpt
+	@echo "flow: routing repair at the router's markers, second round"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_2 \
+		REPAIR_IN=5_5_repair_1.odb REPAIR_IN_RPT=5_5_repair_1_drc.rpt REPAIR_WINDOW=2 \
+		REPAIR_OUT=5_5_repair.odb REPAIR_OUT_RPT=5_5_repair_drc.rpt
+	@cp $@ $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 
 final: eco
