@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # never taken as up to date
 .DELETE_ON_ERROR:
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift route-repair-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -77,7 +77,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan check-scan audit early
+flow-ci: place check-floorplan check-scan route-repair-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -139,6 +139,21 @@ audit-final: final
 	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \
 	AUDIT_FILES="$(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGES))" \
 		openroad -exit -no_init -threads $(FLOW_THREADS) scripts/audit_cells.tcl
+
+# The routing repair must stop on a router report that it can't read
+route-repair-bad:
+	@echo "flow: routing repair on a malformed router report, must fail"
+	@mkdir -p $(FLOW_BUILD)
+	@RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) REPORTS_DIR=$(CURDIR)/$(FLOW_BUILD) \
+		REPAIR_IN=none.odb REPAIR_OUT=none_out.odb REPAIR_OUT_RPT=none_out.rpt REPAIR_WINDOW=0.5 \
+		REPAIR_IN_RPT=$(CURDIR)/tests/cases/router_report_bad.rpt \
+		openroad -exit -no_init -threads 1 flow/route_repair.tcl > $(FLOW_BUILD)/route_repair_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/route_repair_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "ERROR FLW-0962" $(FLOW_BUILD)/route_repair_bad.log; then \
+		echo "flow: the routing repair stopped on the malformed report, as it must"; \
+	else \
+		echo "flow: FAIL: the routing repair did not stop on the malformed report"; exit 1; \
+	fi
 
 # Scan chain check of the placed database
 check-scan: place

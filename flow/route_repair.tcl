@@ -17,7 +17,7 @@
 
 set in_db $::env(RESULTS_DIR)/$::env(REPAIR_IN)
 set out_db $::env(RESULTS_DIR)/$::env(REPAIR_OUT)
-set before_rpt $::env(REPORTS_DIR)/$::env(REPAIR_IN_RPT)
+set before_rpt [file join $::env(REPORTS_DIR) $::env(REPAIR_IN_RPT)]
 set after_rpt $::env(REPORTS_DIR)/$::env(REPAIR_OUT_RPT)
 set window $::env(REPAIR_WINDOW)
 
