@@ -88,18 +88,31 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-# Timing ECO on the routed database by threshold-voltage swaps alone, then
-# the routing repair at the router's markers. The ECO starts from the
-# filled routing each time; the repair writes its database as 5_route.odb,
-# which the final stage reads.
+# Routing repair at the router's markers, then the timing ECO on the
+# routed database by threshold-voltage swaps alone, which keep every wire.
+# The repair runs in two rounds, each in a session of its own: the nets at
+# each marker with those of the cells within 0.5 um, then within 2 um of
+# what is left. The ECO starts from the repaired routing each time and
+# writes its database as 5_route.odb, which the final stage reads.
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
 
-eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
+$(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
+	@echo "flow: routing repair at the router's markers, first round"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair_1 \
+		REPAIR_IN=5_3_fillcell.odb REPAIR_IN_RPT=5_route_drc.rpt REPAIR_WINDOW=0.5 \
+		REPAIR_OUT=5_3_repair_1.odb REPAIR_OUT_RPT=5_3_repair_1_drc.rpt
+	@echo "flow: routing repair at the router's markers, second round"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair_2 \
+		REPAIR_IN=5_3_repair_1.odb REPAIR_IN_RPT=5_3_repair_1_drc.rpt REPAIR_WINDOW=2 \
+		REPAIR_OUT=5_3_repair.odb REPAIR_OUT_RPT=5_3_repair_drc.rpt
+	@touch $@
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
+eco: route
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_repair.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
@@ -110,21 +123,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	@echo "flow: timing ECO, slew and setup at the slow corner, hold at the fast"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
 		ECO_CLOSE_CORNERS="slow fast" $(ECO_CLOSE)
-	@touch $@
-
-# Routing repair in two rounds, each in a session of its own: the nets at
-# each marker with those of the cells within 0.5 um, then within 2 um of
-# what is left
-$(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/route_repair.tcl
-	@echo "flow: routing repair at the router's markers, first round"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_1 \
-		REPAIR_IN=5_4_eco.odb REPAIR_IN_RPT=5_route_drc.rpt REPAIR_WINDOW=0.5 \
-		REPAIR_OUT=5_5_repair_1.odb REPAIR_OUT_RPT=5_5_repair_1_drc.rpt
-	@echo "flow: routing repair at the router's markers, second round"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair_2 \
-		REPAIR_IN=5_5_repair_1.odb REPAIR_IN_RPT=5_5_repair_1_drc.rpt REPAIR_WINDOW=2 \
-		REPAIR_OUT=5_5_repair.odb REPAIR_OUT_RPT=5_5_repair_drc.rpt
-	@cp $@ $(FLOW_RESULTS)/5_route.odb
+	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 
 final: eco
@@ -132,7 +131,7 @@ final: eco
 	@$(ORFS) finish
 
 # Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.v
+FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_3_repair.odb 5_route.odb 6_final.odb 6_final.v
 
 audit-final: final
 	@echo "flow: cell audit of every stage"
