@@ -214,8 +214,9 @@ if {$corners ne "typical"} {
 
 # Widen the thinnest hold slacks, the launching cell first, by slower
 # thresholds while the cell keeps the setup margin. The fast corner's hold
-# slack read +0.5 ps on run full_60325d1, and flat timing at a top level
-# can take 4 to 6 ps more.
+# slack read +0.5 ps on run full_60325d1 before this pass and +6.7 ps after
+# it with a target of 5 ps; flat timing at a top level can take 4 to 6 ps
+# more, so the flow now aims at 10 ps.
 if {$corners ne "typical"} {
     set hold_ends [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
         get_full_name [get_property $path_end endpoint]

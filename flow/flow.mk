@@ -96,7 +96,7 @@ route: cts
 # writes its database as 5_route.odb, which the final stage reads.
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
-	ECO_CLOSE_HOLD_TARGET=5 ECO_CLOSE_SETUP_MARGIN=10
+	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
 
 $(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
 	@echo "flow: routing repair at the router's markers, first round"
