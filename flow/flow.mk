@@ -90,15 +90,20 @@ route: cts
 
 # Routing repair at the router's markers, then the timing ECO on the
 # routed database by threshold-voltage swaps alone, which keep every wire.
-# The repair runs in two rounds, each in a session of its own: the nets at
-# each marker with those of the cells within 0.5 um, then within 2 um of
-# what is left. The ECO starts from the repaired routing each time and
-# writes its database as 5_route.odb, which the final stage reads.
+# The repair runs only with ROUTE_REPAIR=1, in two rounds, each in a
+# session of its own: the nets at each marker with those of the cells
+# within 0.5 um, then within 2 um of what is left. On this design the
+# router's first pass over the whole die took 19 minutes and left 1,823
+# markers out of one (run clean_f604b20), so by default the stage passes the
+# filled routing on unchanged. The ECO starts from that database each time
+# and writes its own as 5_route.odb, which the final stage reads.
+ROUTE_REPAIR ?= 0
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
 
 $(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
+ifeq ($(ROUTE_REPAIR),1)
 	@echo "flow: routing repair at the router's markers, first round"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair_1 \
 		REPAIR_IN=5_3_fillcell.odb REPAIR_IN_RPT=5_route_drc.rpt REPAIR_WINDOW=0.5 \
@@ -108,6 +113,10 @@ $(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repa
 		REPAIR_IN=5_3_repair_1.odb REPAIR_IN_RPT=5_3_repair_1_drc.rpt REPAIR_WINDOW=2 \
 		REPAIR_OUT=5_3_repair.odb REPAIR_OUT_RPT=5_3_repair_drc.rpt
 	@touch $@
+else
+	@echo "flow: routing repair left out (ROUTE_REPAIR=0), filled routing passed on unchanged"
+	@cp $< $@
+endif
 
 eco: route
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
