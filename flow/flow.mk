@@ -88,40 +88,24 @@ route: cts
 	@echo "flow: global and detailed routing, fill"
 	@$(ORFS) route
 
-# Routing repair at the router's markers, then the timing ECO on the
-# routed database by threshold-voltage swaps alone, which keep every wire.
-# The repair runs only with ROUTE_REPAIR=1, in two rounds, each in a
-# session of its own: the nets at each marker with those of the cells
-# within 0.5 um, then within 2 um of what is left. On this design the
-# router's first pass over the whole die took 19 minutes and left 1,823
-# markers out of one (run clean_f604b20), so by default the stage passes the
-# filled routing on unchanged. The ECO starts from that database each time
-# and writes its own as 5_route.odb, which the final stage reads.
-ROUTE_REPAIR ?= 0
+# Timing ECO on the routed database by threshold-voltage swaps alone, which
+# keep every wire, then the routing repair at the detailed router's
+# markers. The ECO starts from the filled routing each time. The repair
+# (flow/route_repair.tcl) moves a cell at each marker two sites aside where
+# filler stands, holds every other net as fixed wiring, and routes the nets
+# at and near the marker again; it keeps the result only if the markers
+# fall, and writes its database as 5_route.odb, which the final stage
+# reads. ROUTE_REPAIR=0 passes the ECO's database on unchanged.
+ROUTE_REPAIR ?= 1
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
-
-$(FLOW_RESULTS)/5_3_repair.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
-ifeq ($(ROUTE_REPAIR),1)
-	@echo "flow: routing repair at the router's markers, first round"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair_1 \
-		REPAIR_IN=5_3_fillcell.odb REPAIR_IN_RPT=5_route_drc.rpt REPAIR_WINDOW=0.5 \
-		REPAIR_OUT=5_3_repair_1.odb REPAIR_OUT_RPT=5_3_repair_1_drc.rpt
-	@echo "flow: routing repair at the router's markers, second round"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair_2 \
-		REPAIR_IN=5_3_repair_1.odb REPAIR_IN_RPT=5_3_repair_1_drc.rpt REPAIR_WINDOW=2 \
-		REPAIR_OUT=5_3_repair.odb REPAIR_OUT_RPT=5_3_repair_drc.rpt
-	@touch $@
-else
-	@echo "flow: routing repair left out (ROUTE_REPAIR=0), filled routing passed on unchanged"
-	@cp $< $@
-endif
+REPAIR := REPAIR_WINDOW=0.5 REPAIR_HOLD=2 REPAIR_MOVE_SITES=2 REPAIR_DRT_ARGS=-no_pin_access
 
 eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_repair.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
@@ -132,7 +116,19 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_repair.odb flow/eco.tcl flow/ec
 	@echo "flow: timing ECO, slew and setup at the slow corner, hold at the fast"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
 		ECO_CLOSE_CORNERS="slow fast" $(ECO_CLOSE)
-	@cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	@touch $@
+
+$(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/route_repair.tcl
+ifeq ($(ROUTE_REPAIR),1)
+	@echo "flow: routing repair at the router's markers"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
+		REPAIR_IN=5_4_eco.odb REPAIR_IN_RPT=5_route_drc.rpt $(REPAIR) \
+		REPAIR_OUT=5_5_repair.odb REPAIR_OUT_RPT=5_5_repair_drc.rpt
+else
+	@echo "flow: routing repair left out (ROUTE_REPAIR=0), the ECO's database passed on unchanged"
+	@cp $< $@
+endif
+	@cp $@ $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 
 final: eco
@@ -140,7 +136,7 @@ final: eco
 	@$(ORFS) finish
 
 # Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_3_repair.odb 5_route.odb 6_final.odb 6_final.v
+FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_route.odb 6_final.odb 6_final.v
 
 audit-final: final
 	@echo "flow: cell audit of every stage"

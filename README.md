@@ -70,13 +70,13 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
-| `make final` | clock tree, routing, fill, the routing repair, the timing ECO, the final database and the GDS |
+| `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks` |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make picture-final` | the routed layout picture in `runs/` |
-| `make eco` | on the routed database, the routing repair at the detailed router's markers, left out unless `ROUTE_REPAIR=1` (`flow/route_repair.tcl`: the nets at and near each marker are routed again, in two rounds, and the result is kept only if the markers fall; on this design it did not converge in time, see the open items), then the timing ECO: setup repair by threshold-voltage swaps alone, which keep every cell's layout and route (`flow/eco.tcl` finds them, `flow/eco_apply.tcl` makes them, `flow/eco_close.tcl` closes slew, setup and hold margins) |
+| `make eco` | on the routed database, the timing ECO: setup repair by threshold-voltage swaps alone, which keep every cell's layout and route (`flow/eco.tcl` finds them, `flow/eco_apply.tcl` makes them, `flow/eco_close.tcl` closes slew, setup and hold margins), then the routing repair at the detailed router's markers (`flow/route_repair.tcl`: a cell at each marker moves two sites aside, every other net is held as fixed wiring, and the nets at and near the marker are routed again; the result is kept only if the markers fall; `ROUTE_REPAIR=0` leaves it out) |
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
