@@ -93,10 +93,14 @@ route: cts
 # markers. The ECO starts from the filled routing each time. The repair
 # (flow/route_repair.tcl) moves a cell at each marker two sites aside where
 # filler stands, holds every other net as fixed wiring, and routes the nets
-# at and near the marker again; it keeps the result only if the markers
-# fall, and writes its database as 5_route.odb, which the final stage
-# reads. ROUTE_REPAIR=0 passes the ECO's database on unchanged.
-ROUTE_REPAIR ?= 1
+# at and near the marker again; it keeps the result only if the router's
+# markers fall, and writes its database as 5_route.odb, which the final
+# stage reads. It runs only with ROUTE_REPAIR=1: in run full_37ae554 it
+# took the router's one M1 marker to none, but sign-off's fresh check then
+# found 21 corner-spacing and end-of-line markers on M2 to M4 between the
+# rerouted nets and held ones, which the router had not flagged against the
+# held nets' fixed wiring. By default the ECO's database passes on unchanged.
+ROUTE_REPAIR ?= 0
 ECO_SETUP_MARGIN := 20
 ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SLEW=58 \
 	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
