@@ -274,6 +274,17 @@ mutants caught. Coverage has been part of the CI test since this run.
      - not read
      - clean_3c2c8c3.rst
 
+   * - full_37ae554
+     - final layout after the ECO and the routing repair (one cell moved, other nets held), GDS, whole sign-off run (SIGNOFF FAIL: routing, drc)
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0099 both modes (FF)
+     - 0
+     - 21 router markers (M2 to M4); 10 from the DRC deck
+     - 9,223 (final)
+     - clean_f604b20.rst
+
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_60325d1, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that its whole sign-off run recorded.

@@ -99,37 +99,38 @@ on 8 threads, beside the final stage and sign-off run of another build.
 
 ## Open items and known weaknesses
 
-- The one check that the whole sign-off run of full_60325d1 left open is in
-  `signoff/pending`: an M1 spacing marker between the wires of `_025309_`
-  and `_025315_` at 73.971 111.447 um, which detailed routing kept through
-  all 64 of its iterations. Routing the two nets again on the routed
-  database made 1,384 markers in a 24-minute first pass and 1,381 in the
-  second, so that trial was stopped and is not in the flow
-  (`runs/full_60325d1.rst`). A fix needs a cell move or a different
-  route at that spot, and a clean detailed routing after it.
-- The hold slack at the fast corner is +6.7 ps (func and shift, into
-  `g_dest[33]`'s depth register), just over the 4 to 6 ps that flat timing
-  at a top level can add. Setup at the slow corner is +5.4 ps.
-- The ECO's last session read -922 ps of setup after its swaps, while the
-  final report and sign-off read +5.4 ps on the same database. Its own
-  closing figures are therefore not used, and the cause was not found
-  (`runs/full_60325d1.rst`).
-- `make signoff FLOW_THREADS=12` on a fresh clone of commit `3c2c8c3`
-  rebuilt full_60325d1 from nothing: the same
-  legalized placement (516,224.5 um), the same global route (786,190 um,
-  worst slack -27.02 ps), the same single M1 marker after detailed routing,
-  the same ECO figures as the first ECO of full_60325d1 (that commit has
-  the older ECO), and the same sign-off result on its final layout,
-  SIGNOFF FAIL with setup -7.3 ps at one endpoint, 3 slew pins, one clock
-  pin at 60.67 ps and the M1 marker (record `runs/clean_3c2c8c3.rst`).
-  The own checks that followed passed but for the clock report at the
-  typical corner (the same 60.7 ps clock pin). The command ran end to end
-  in 5 hours, 53 minutes of it with detailed routing held while a routing
-  trial ran. Commits `936888b` and `4e31ef8`, which mend those misses in
-  full_60325d1, have not yet been run from a clean checkout.
-  For full_60325d1, `make place` and `make final` ran in one build folder,
-  the ECO and final stages again with commits `936888b` and `4e31ef8`, and
-  the sign-off run and `make own-checks` were run on those layouts.
+- The M1 spacing marker between the wires of `_025309_` and `_025315_`
+  at 73.97 111.45 um, which detailed routing keeps through all 64 of its
+  iterations, stays open in `signoff/pending`; runs full_60325d1 and
+  clean_f604b20 both ended on it. Two repairs were tried
+  (`runs/clean_f604b20.rst`, `flow/route_repair.tcl`). Routing the nets
+  at the marker again on the routed database made the router's first pass
+  cover the whole die (1,823 markers after 19 minutes), and was stopped.
+  Moving `_083780_` two sites aside and holding every other net as fixed
+  special wiring routed clean in the router's own check (run
+  full_37ae554), but sign-off's check then found 21 corner-spacing and
+  end-of-line markers on M2 to M4, and the kit's deck 10, between the
+  rerouted nets and held ones: the router did not judge those rules
+  against the held wiring. The repair is therefore opt-in
+  (`ROUTE_REPAIR=1`) and not in the default flow. A repair that reroutes
+  with the neighbours as ordinary nets, or a different placement at that
+  spot before detailed routing, was not tried.
+- The hold slack at the fast corner is now aimed at 10 ps by the ECO;
+  run full_37ae554 read +9.9 ps at sign-off (+6.7 ps in full_60325d1
+  with an aim of 5 ps). Setup at the slow corner is +5.4 ps.
+- The ECO's last session reads a large negative setup slack after its
+  swaps (-922 ps in full_60325d1, -1,228.5 ps in clean_f604b20), while
+  the final report and sign-off read +5.4 ps on the same database. Its own
+  closing figures are therefore not used, and the cause was not found.
+- This machine held no earlier build, so `make signoff FLOW_THREADS=12`
+  ran on a fresh clone of commit `f604b20` and rebuilt full_60325d1's
+  routed layout exactly (global route 786,190 um, the same single M1
+  marker). It was stopped after fill and taken on with later commits for
+  the repair trials, the ECO and the final stage
+  (`runs/clean_f604b20.rst`), so no single commit has been run end to end
+  from a clean checkout on this machine. The ECO's output was kept across
+  a commit that changed only the name of its input, a byte-identical copy
+  of the filled routing, by moving its date.
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
