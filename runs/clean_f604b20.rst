@@ -113,5 +113,30 @@ Final layout without the repair (run full_9b3425f)
 
 The clone took commit ``9b3425f``, the repair's output was removed, and
 ``make signoff FLOW_THREADS=12`` went on from the ECO's database: final
-stage, bump feed points, the whole sign-off run and the own checks. Its
-result is in the section below, once read.
+stage, bump feed points, the whole sign-off run and the own checks.
+The sign-off run gave **SIGNOFF OPEN**: 26 checks passed, and routing is
+open on the M1 marker of the pending row alone; drc passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full_9b3425f
+   * - setup slack SS / TT / FF
+     - +5.4 / +129.8 / +148.6 ps
+   * - hold slack SS / TT / FF
+     - +21.2 / +16.7 / +10.2 ps
+   * - shift mode setup SS, hold FF
+     - +4.376 ns, +10.2 ps
+   * - clock slew (sign-off)
+     - 59.4 ps
+   * - IR drop
+     - 1.95% (13.7 mV)
+   * - power, workload
+     - 93.8 mW
+   * - placed cells, cell area, utilization
+     - 79,564, 9,223 um2, 55.3%
+   * - wire length, router markers
+     - 653,142 um, 1 (M1)
+
+``runs/signoff.csv`` holds the figures that this run recorded.

@@ -285,9 +285,20 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 9,223 (final)
      - clean_f604b20.rst
 
+   * - full_9b3425f
+     - final layout after the ECO (hold aim 10 ps), GDS, whole sign-off run (SIGNOFF OPEN)
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0102 both modes (FF)
+     - 0
+     - 1 router marker; 0 from the DRC deck
+     - 9,223 (final)
+     - clean_f604b20.rst
+
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_60325d1, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that its whole sign-off run recorded.
+the figures that the whole sign-off run of full_9b3425f recorded.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of

@@ -8,10 +8,10 @@ mca,core_area_um2,33861.1
 mca,die_area_um2,35492.2
 mca,excepted_endpoints,198
 mca,exceptions,10
-mca,hold_slack_ns,0.00667
+mca,hold_slack_ns,0.010182
 mca,max_delays_ns,1
 mca,period_ns,1
-mca,power_mw,93.7724
+mca,power_mw,93.7722
 mca,setup_slack_ns,0.005372
 mca,synth_cells,70016
 mca,timed_endpoints,30270

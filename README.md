@@ -11,15 +11,19 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-The design is **not signed off**. Run full_60325d1 took the full-size
-design from synthesis to a routed, filled final layout and GDS with the
-flow of commit `60325d1` and the threshold-voltage ECO of commit
-`4e31ef8`, and the whole `signoff run` on it gave SIGNOFF OPEN: 27 checks
-passed, and the routing check is open on a single M1 spacing marker that
-detailed routing left between two signal nets, listed in
-`signoff/pending`. Setup, hold, port skew, clock slew, signal slew, IR
-drop, DRC and LVS pass on that layout. The figures below come from that
-run unless another run is named (records in [runs/](runs/runs.rst)).
+The design is **not signed off**. Run full_9b3425f took the full-size
+design from synthesis to a routed, filled final layout and GDS on a fresh
+machine: the flow of commit `f604b20` through fill (which rebuilt the
+routed layout of run full_60325d1 exactly), then the threshold-voltage
+ECO with its hold aim at 10 ps and the final stage of commit `9b3425f`.
+The whole `signoff run` on it gave SIGNOFF OPEN: 26 checks passed, and
+the routing check is open on the single M1 spacing marker that detailed
+routing leaves between two signal nets, listed in `signoff/pending`.
+Setup, hold, port skew, clock slew, signal slew, IR drop, DRC and LVS
+pass on that layout. The figures below come from full_9b3425f where the
+source says so, and otherwise from full_60325d1, whose layout differs
+from it only in the ECO's threshold swaps (records in
+[runs/](runs/runs.rst)). The picture is of full_60325d1.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -31,24 +35,24 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +163.7 ps at TT, +235.7 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +6.7 ps at FF | sign-off, run full_60325d1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run full_9b3425f |
 | fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_60325d1 |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +6.7 ps at FF; output hold passes | sign-off, run full_60325d1 |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run full_9b3425f |
 | uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_60325d1 |
 | throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_60325d1 |
 | latency | at most 12 cycles | 9 cycles | every bench run, run full_60325d1 |
 | counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_60325d1 |
 | cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run full_60325d1 |
 | SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run full_60325d1 |
-| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_60325d1 |
+| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, runs full_60325d1 and full_9b3425f |
 | utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.5% placed and 55.3% final with this flow | runs full_8954610 and full_60325d1; the placed figure from the CI run of commit `5076a02`, whose placement equals full_60325d1's |
 | outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_60325d1 |
 | keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,431 wire and via shapes | own check, run full_60325d1 |
 | pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_60325d1 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; 1 router marker left (M1) | sign-off, run full_60325d1 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_60325d1 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run full_60325d1 |
-| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_60325d1 |
+| signal layers | M1 to M7 | no net above M7; global route without overflow; 1 router marker left (M1) | sign-off, run full_9b3425f |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_9b3425f |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, runs full_60325d1 and full_9b3425f (VDD) |
+| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_9b3425f |
 | clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, run full_60325d1 |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_60325d1 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_60325d1 |
