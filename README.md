@@ -120,8 +120,9 @@ on 8 threads, beside the final stage and sign-off run of another build.
   with the neighbours as ordinary nets, or a different placement at that
   spot before detailed routing, was not tried.
 - The hold slack at the fast corner is now aimed at 10 ps by the ECO;
-  run full_37ae554 read +9.9 ps at sign-off (+6.7 ps in full_60325d1
-  with an aim of 5 ps). Setup at the slow corner is +5.4 ps.
+  run full_9b3425f read +10.2 ps at sign-off (+6.7 ps in full_60325d1
+  with an aim of 5 ps), above the 4 to 6 ps that flat timing at a top
+  level can take. Setup at the slow corner is +5.4 ps, thin.
 - The ECO's last session reads a large negative setup slack after its
   swaps (-922 ps in full_60325d1, -1,228.5 ps in clean_f604b20), while
   the final report and sign-off read +5.4 ps on the same database. Its own
