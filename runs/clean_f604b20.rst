@@ -140,3 +140,14 @@ open on the M1 marker of the pending row alone; drc passed.
      - 653,142 um, 1 (M1)
 
 ``runs/signoff.csv`` holds the figures that this run recorded.
+
+The own checks that ``make signoff`` ran next (``make own-checks``) all
+passed: the cell audit of every stage (SLVT 27.1% synthesized, 19.5%
+placed, 21.6% final, every instance on the approved list), the four-state
+reset simulation (60 passed), the scan shift simulation of the final
+netlist and the chain check (849 to 850 flip-flops), the clock report at
+three corners (358 port registers on ``core_clk`` within +12.7, +7.5 and
++8.8 ps of the mean at SS, FF and TT; clock slew 59.4 ps at TT) and on
+its bad input, which failed as it must, and the floorplan check
+(1,799,431 wire and via shapes clear of the keep-out, 459 pins). The
+command ended with exit status 0 at 02:50.

@@ -53,7 +53,7 @@ not close it.
 | DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_9b3425f |
 | IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, runs full_60325d1 and full_9b3425f (VDD) |
 | power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_9b3425f |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, run full_60325d1 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, runs full_60325d1 and full_9b3425f |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_60325d1 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_60325d1 |
 | equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_60325d1 |
