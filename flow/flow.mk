@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # never taken as up to date
 .DELETE_ON_ERROR:
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift route-repair-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
+.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift route-repair-bad wire-eco-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -77,7 +77,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan check-scan route-repair-bad audit early
+flow-ci: place check-floorplan check-scan route-repair-bad wire-eco-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -107,7 +107,7 @@ ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SL
 REPAIR := REPAIR_WINDOW=0.5 REPAIR_HOLD=2 REPAIR_MOVE_SITES=2 REPAIR_DRT_ARGS=-no_pin_access
 
 eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_wire_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
@@ -132,15 +132,59 @@ else
 	@echo "flow: routing repair left out (ROUTE_REPAIR=0), the ECO's database passed on unchanged"
 	@cp $< $@
 endif
+	@touch $@
+
+# Wire ECO: the edits listed in WIRE_ECO_EDITS, made on single wires of the
+# routed database by flow/wire_eco.py, which writes 5_route.odb for the
+# final stage. The router's own checker runs over a box round the edits and
+# the router's markers before them (it must find a marker there, or the
+# list does not fit this routing) and after them (it must find none).
+# With WIRE_ECO_EDITS empty (as with ROUTE_REPAIR=1, whose routing the
+# list does not fit), the database passes on unchanged.
+WIRE_ECO_EDITS ?= flow/wire_eco_edits.txt
+WIRE_ECO = openroad -python -exit -no_init -threads $(FLOW_THREADS) flow/wire_eco.py
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/mca/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/mca/base
+
+$(FLOW_RESULTS)/5_6_wire_eco.odb: $(FLOW_RESULTS)/5_5_repair.odb flow/wire_eco.py $(WIRE_ECO_EDITS)
+ifneq ($(strip $(WIRE_ECO_EDITS)),)
+	@echo "flow: wire ECO, the router's checker before the edits"
+	@$(WIRE_ECO) check $(WIRE_ECO_EDITS) $(FLOW_REPORTS)/5_route_drc.rpt $< \
+		$(FLOW_REPORTS)/5_6_wire_eco_before.rpt markers > $(FLOW_LOGS)/5_6_wire_eco_before.log 2>&1; \
+		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco_before.log; exit $$status
+	@echo "flow: wire ECO, edits"
+	@$(WIRE_ECO) apply $(WIRE_ECO_EDITS) $< $@ > $(FLOW_LOGS)/5_6_wire_eco.log 2>&1; \
+		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco.log; exit $$status
+	@echo "flow: wire ECO, the router's checker after the edits"
+	@$(WIRE_ECO) check $(WIRE_ECO_EDITS) $(FLOW_REPORTS)/5_route_drc.rpt $@ \
+		$(FLOW_REPORTS)/5_6_wire_eco_after.rpt none > $(FLOW_LOGS)/5_6_wire_eco_after.log 2>&1; \
+		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco_after.log; exit $$status
+else
+	@echo "flow: wire ECO left out (WIRE_ECO_EDITS empty), the database passed on unchanged"
+	@cp $< $@
+endif
 	@cp $@ $(FLOW_RESULTS)/5_route.odb
 	@touch $@
+
+# The wire ECO must stop on an edit list that it can't read
+wire-eco-bad:
+	@echo "flow: wire ECO on a malformed edit list, must fail"
+	@mkdir -p $(FLOW_BUILD)
+	@openroad -python -exit -no_init -threads 1 flow/wire_eco.py parse tests/cases/wire_eco_bad.txt \
+		> $(FLOW_BUILD)/wire_eco_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/wire_eco_bad.log | grep FLW; \
+	if [ $$status -ne 0 ] && grep -q "ERROR FLW-0980" $(FLOW_BUILD)/wire_eco_bad.log; then \
+		echo "flow: the wire ECO stopped on the malformed edit list, as it must"; \
+	else \
+		echo "flow: FAIL: the wire ECO did not stop on the malformed edit list"; exit 1; \
+	fi
 
 final: eco
 	@echo "flow: final database, netlist and GDS"
 	@$(ORFS) finish
 
 # Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_route.odb 6_final.odb 6_final.v
+FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_6_wire_eco.odb 5_route.odb 6_final.odb 6_final.v
 
 audit-final: final
 	@echo "flow: cell audit of every stage"
