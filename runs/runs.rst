@@ -296,9 +296,21 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 9,223 (final)
      - clean_f604b20.rst
 
+   * - full_376aed7
+     - full_9b3425f's layout with the wire ECO at the M1 marker, final stage, GDS, whole sign-off run (SIGNOFF PASS with commit ``604adad``)
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0102 both modes (FF)
+     - 0
+     - 0
+     - 9,223 (final)
+     - full_376aed7.rst
+
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_60325d1, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off run of full_9b3425f recorded.
+full_376aed7, made by ``make picture-final``. ``runs/signoff.csv`` holds
+the figures that the whole sign-off runs of full_9b3425f and full_376aed7
+recorded; they are the same.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of

@@ -11,19 +11,20 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-The design is **not signed off**. Run full_9b3425f took the full-size
-design from synthesis to a routed, filled final layout and GDS on a fresh
-machine: the flow of commit `f604b20` through fill (which rebuilt the
-routed layout of run full_60325d1 exactly), then the threshold-voltage
-ECO with its hold aim at 10 ps and the final stage of commit `9b3425f`.
-The whole `signoff run` on it gave SIGNOFF OPEN: 26 checks passed, and
-the routing check is open on the single M1 spacing marker that detailed
-routing leaves between two signal nets, listed in `signoff/pending`.
-Setup, hold, port skew, clock slew, signal slew, IR drop, DRC and LVS
-pass on that layout. The figures below come from full_9b3425f where the
-source says so, and otherwise from full_60325d1, whose layout differs
-from it only in the ECO's threshold swaps (records in
-[runs/](runs/runs.rst)). The picture is of full_60325d1.
+The whole `signoff run` gives **SIGNOFF PASS** on the final layout of
+run full_376aed7, with 27 checks passed and nothing pending. That layout
+is the routed layout of commit `f604b20` (the same as run
+full_60325d1's), the threshold-voltage ECO of commit `9b3425f`, and the
+wire ECO and final stage of commit `376aed7`, which clear the single M1
+spacing marker that detailed routing used to leave; the passing run was
+made with commit `604adad`, which only removed that marker's pending row.
+Because those stages came from different commits, the design does not
+count as signed off until `make signoff` rebuilds one commit from a clean
+checkout to the same verdict (see the open items). The figures below come
+from full_376aed7 where the source says so, and otherwise from
+full_60325d1, whose layout differs from it only in the ECO's threshold
+swaps and the wire ECO's two edits (records in [runs/](runs/runs.rst)).
+The picture is of full_376aed7.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -35,25 +36,25 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run full_9b3425f |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run full_376aed7 |
 | fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_60325d1 |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run full_9b3425f |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run full_376aed7 |
 | uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_60325d1 |
 | throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_60325d1 |
 | latency | at most 12 cycles | 9 cycles | every bench run, run full_60325d1 |
 | counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_60325d1 |
 | cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run full_60325d1 |
 | SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run full_60325d1 |
-| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, runs full_60325d1 and full_9b3425f |
+| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, runs full_60325d1 and full_376aed7 |
 | utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.5% placed and 55.3% final with this flow | runs full_8954610 and full_60325d1; the placed figure from the CI run of commit `5076a02`, whose placement equals full_60325d1's |
 | outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_60325d1 |
 | keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,431 wire and via shapes | own check, run full_60325d1 |
 | pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_60325d1 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; 1 router marker left (M1) | sign-off, run full_9b3425f |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_9b3425f |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, runs full_60325d1 and full_9b3425f (VDD) |
-| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_9b3425f |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, runs full_60325d1 and full_9b3425f |
+| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after the wire ECO | sign-off, run full_376aed7 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_376aed7 |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, runs full_60325d1 and full_376aed7 (VDD) |
+| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_376aed7 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, runs full_60325d1 and full_376aed7 |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_60325d1 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_60325d1 |
 | equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_60325d1 |
@@ -69,18 +70,18 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the routing repair on a malformed router report (`make route-repair-bad`, which must fail), the cell audit and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the routing repair on a malformed router report (`make route-repair-bad`) and the wire ECO on a malformed edit list (`make wire-eco-bad`), both of which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
-| `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the final database and the GDS |
+| `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the wire ECO, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks` |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make picture-final` | the routed layout picture in `runs/` |
-| `make eco` | on the routed database, the timing ECO: setup repair by threshold-voltage swaps alone, which keep every cell's layout and route (`flow/eco.tcl` finds them, `flow/eco_apply.tcl` makes them, `flow/eco_close.tcl` closes slew, setup and hold margins), then the routing repair at the detailed router's markers (`flow/route_repair.tcl`: a cell at each marker moves two sites aside, every other net is held as fixed wiring, and the nets at and near the marker are routed again; the result is kept only if the markers fall; it runs only with `ROUTE_REPAIR=1`, since on this design it left 21 new markers that the router did not see, listed in the open items) |
+| `make eco` | on the routed database, the timing ECO: setup repair by threshold-voltage swaps alone, which keep every cell's layout and route (`flow/eco.tcl` finds them, `flow/eco_apply.tcl` makes them, `flow/eco_close.tcl` closes slew, setup and hold margins), then the routing repair at the detailed router's markers (`flow/route_repair.tcl`: a cell at each marker moves two sites aside, every other net is held as fixed wiring, and the nets at and near the marker are routed again; the result is kept only if the markers fall; it runs only with `ROUTE_REPAIR=1`, since on this design it left 21 new markers that the router did not see), then the wire ECO (`flow/wire_eco.py`), which makes the edits listed in `flow/wire_eco_edits.txt` on single wires and runs the router's checker round them before (a marker must be there) and after (none may be left) |
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
@@ -103,22 +104,16 @@ on 8 threads, beside the final stage and sign-off run of another build.
 
 ## Open items and known weaknesses
 
-- The M1 spacing marker between the wires of `_025309_` and `_025315_`
-  at 73.97 111.45 um, which detailed routing keeps through all 64 of its
-  iterations, stays open in `signoff/pending`; runs full_60325d1 and
-  clean_f604b20 both ended on it. Two repairs were tried
-  (`runs/clean_f604b20.rst`, `flow/route_repair.tcl`). Routing the nets
-  at the marker again on the routed database made the router's first pass
-  cover the whole die (1,823 markers after 19 minutes), and was stopped.
-  Moving `_083780_` two sites aside and holding every other net as fixed
-  special wiring routed clean in the router's own check (run
-  full_37ae554), but sign-off's check then found 21 corner-spacing and
-  end-of-line markers on M2 to M4, and the kit's deck 10, between the
-  rerouted nets and held ones: the router did not judge those rules
-  against the held wiring. The repair is therefore opt-in
-  (`ROUTE_REPAIR=1`) and not in the default flow. A repair that reroutes
-  with the neighbours as ordinary nets, or a different placement at that
-  spot before detailed routing, was not tried.
+- The wire ECO that clears the M1 marker is a hand-made edit list for this
+  routing: it moves the VIA12 of `_025309_` 9 nm onto the middle of its
+  pin and drops the router's M1 patch under it (`runs/full_376aed7.rst`).
+  The router checks only a box round the edits, and sign-off checks the
+  whole layout afresh. A routing that differs, from any change upstream,
+  makes the stage stop (the edit no longer matches, or no marker stands
+  where it expects one), and the list must then be made again from the
+  router's report. The two routing repairs tried before are recorded in
+  `runs/clean_f604b20.rst`; the second stays opt-in (`ROUTE_REPAIR=1`),
+  and the edit list does not fit its routing.
 - The hold slack at the fast corner is now aimed at 10 ps by the ECO;
   run full_9b3425f read +10.2 ps at sign-off (+6.7 ps in full_60325d1
   with an aim of 5 ps), above the 4 to 6 ps that flat timing at a top
@@ -126,16 +121,22 @@ on 8 threads, beside the final stage and sign-off run of another build.
 - The ECO's last session reads a large negative setup slack after its
   swaps (-922 ps in full_60325d1, -1,228.5 ps in clean_f604b20), while
   the final report and sign-off read +5.4 ps on the same database. Its own
-  closing figures are therefore not used, and the cause was not found.
-- This machine held no earlier build, so `make signoff FLOW_THREADS=12`
-  ran on a fresh clone of commit `f604b20` and rebuilt full_60325d1's
-  routed layout exactly (global route 786,190 um, the same single M1
-  marker). It was stopped after fill and taken on with later commits for
-  the repair trials, the ECO and the final stage
-  (`runs/clean_f604b20.rst`), so no single commit has been run end to end
-  from a clean checkout on this machine. The ECO's output was kept across
-  a commit that changed only the name of its input, a byte-identical copy
-  of the filled routing, by moving its date.
+  closing figures are therefore not used. Making the 14 kept swaps again,
+  one at a time, in a session of their own gave no such figure
+  (`runs/full_376aed7.rst`), so the swaps that its hold loop tries and
+  takes back are the remaining suspect; that was not tested.
+- No single commit has yet been run end to end from a clean checkout on
+  this machine. `make signoff FLOW_THREADS=12` on a fresh clone of commit
+  `f604b20` rebuilt full_60325d1's routed layout exactly (global route
+  786,190 um, the same single M1 marker), and was then taken on with later
+  commits for the repair trials, the ECO, the wire ECO and the final stage
+  (`runs/clean_f604b20.rst`, `runs/full_376aed7.rst`). The ECO's output
+  was kept across a commit that changed only the name of its input, a
+  byte-identical copy of the filled routing, by moving its date. A clean
+  rebuild of commit `376aed7` with `make signoff FLOW_THREADS=12` was
+  started on a fresh clone, which took commit `604adad` (the pending row
+  alone) before its sign-off run; at the time of writing its global route
+  matched (786,190 um) and detailed routing was running.
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
