@@ -127,6 +127,14 @@ same layout, gave:
      - 653,142 um
      - 653,142 um, 946,242
 
+``make own-checks`` then passed on this layout with commit ``604adad``:
+the cell audit of every stage (SLVT 27.1% synthesized, 19.5% placed,
+21.6% on the wire ECO's database and the final one), the four-state reset
+simulation (60 passed), the scan shift simulation of the final netlist
+(8 chains of 849 to 850 flip-flops, 1,797 checks, 0 errors), the chain
+check, the clock report at three corners and on its bad input, and the
+floorplan check.
+
 The layout picture in the README (``runs/mca_final.png``) is of this run's
 final database (``make picture-final``).
 
