@@ -180,8 +180,9 @@ another build (24 minutes for commit `5015fb2` beside a lighter load).
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
 - `make views` ran through the make target on the final layout of
-  full_60325d1 with the ECO of `4e31ef8` (each corner in its own session,
-  8 minutes); it also merged the GDS again from the same final DEF.
+  full_376aed7 with commit `eeb5b12` (each corner in its own session, 5
+  minutes on 2 threads). The views were not checked against the layout
+  beyond the flow's own reports.
 - The flow's stage targets decide by file dates, and the functional SDC is
   an input of synthesis, so an edited constraint file makes any stage
   target, `make own-checks` included, rebuild from synthesis. On a finished
