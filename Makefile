@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/mca.toml
 
-.PHONY: test bench lint function picture picture-final xreset signoff own-checks bumps
+.PHONY: test bench lint function picture picture-final xreset mutant-proof signoff own-checks bumps
 
 # Continuous-integration test: lock, design, bench, coverage and mutants, then the flow
 # through global placement with its own checks and the early sign-off run
@@ -21,6 +21,22 @@ lint:
 # Four-state reset simulation in Icarus: no control output unknown after reset
 xreset:
 	tests/xreset.sh
+
+# Formal check of the surviving mutant (u_table.s1_read_q stuck at 1): it
+# must match the original wherever mca samples the table's outputs, and the
+# stuck-at-0 mutant must give a counterexample
+MUTANT_WORK := build/formal/table_read_mutant
+mutant-proof:
+	tests/formal/table_read_mutant.sh $(MUTANT_WORK)
+	@echo "mutant-proof: s1_read_q stuck at 0, must fail"
+	@if tests/formal/table_read_mutant.sh --bad $(MUTANT_WORK) > build/formal/table_read_mutant_bad.log 2>&1; then \
+		echo "mutant-proof: FAIL: the stuck-at-0 mutant passed"; exit 1; \
+	elif grep -q "sby status FAIL" build/formal/table_read_mutant_bad.log; then \
+		echo "mutant-proof: the stuck-at-0 mutant gave a counterexample, as it must"; \
+	else \
+		cat build/formal/table_read_mutant_bad.log; \
+		echo "mutant-proof: FAIL: the stuck-at-0 run ended without a counterexample"; exit 1; \
+	fi
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function

@@ -73,6 +73,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the routing repair on a malformed router report (`make route-repair-bad`) and the wire ECO on a malformed edit list (`make wire-eco-bad`), both of which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
+| `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the wire ECO, the final database and the GDS |
@@ -163,13 +164,19 @@ another build (24 minutes for commit `5015fb2` beside a lighter load).
   constraints. The findings R1 to R3 have bench runs that pass
   (`test=prune`, `test=core_reset`, `test=fab_reset`).
 - One mutant survives: `u_table.s1_read_q` stuck at 1 (run full_60325d1).
-  The bank masks its read data with its own registered read flag, so idle
-  slots then decode an all-zero word, which never counts as corrected. Every
-  port and the corrected-error count were recorded on every core edge in all
-  11 bench tests, on the RTL and on the mutant, and were the same (a
-  comparison made on an earlier bench, before the last `ecc` cases). No
-  test can catch it, so it is listed here as equivalent; this is an
-  argument and a comparison of those runs, not a proof.
+  A formal check of the table unit (`make mutant-proof`, files in
+  `tests/formal/`) shows why no bench test kills it. At the unit's own
+  ports the mutant differs: its S3 to S5 data gates stay open, so idle
+  cycles load the decode of an all-zero word where the original holds its
+  last value (a 4-cycle counterexample). Where `mca` samples those outputs,
+  abc pdr proved the mutant equal to the original, unbounded, in 232 s:
+  the read result on `tbl_done` of a read, the S4 outputs under
+  `s4_valid`, the S5 outputs under `s5_valid`, and the flags, descriptor
+  fields, cost sums and `corr_event` in every cycle. The SRAM macros' read
+  data are free inputs, equal in both copies, and both copies start from
+  the same state. The units that read the table are not in the proof; the
+  sampling conditions were taken from their RTL. The stuck-at-0 mutant
+  gives a counterexample in the same setup. Scan mode was not covered.
 - The `ecc` bench test drives lookups, table reads and pool reads with both
   words in error, and a table read with one word corrected and the other
   uncorrectable in all four arrangements, which sets both bit 24 and bit 25
