@@ -86,9 +86,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `3277860`, with an empty `HOME`, passed in 36
-minutes on 8 threads at a lower priority, beside the detailed routing of
-another build (24 minutes for commit `5015fb2` beside a lighter load).
+fresh clone of commit `92fd79d`, with an empty `HOME` on a newly set-up
+machine, passed in 24 minutes on 8 threads at a lower priority, beside the
+synthesis and placement of another build (36 minutes for commit `3277860`
+beside detailed routing).
 
 ## Layout of the repository
 
