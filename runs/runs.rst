@@ -306,11 +306,21 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0
      - 9,223 (final)
      - full_376aed7.rst
+   * - clean_92fd79d
+     - ``make signoff FLOW_THREADS=12`` of commit ``92fd79d`` from a clean checkout on a new machine: GDS, whole sign-off run (SIGNOFF PASS), own checks pass
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0102 both modes (FF)
+     - 0
+     - 0
+     - 9,223 (final)
+     - clean_92fd79d.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_376aed7, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off runs of full_9b3425f and full_376aed7
-recorded; they are the same.
+clean_92fd79d, made by ``make picture-final``. ``runs/signoff.csv`` holds
+the figures that the whole sign-off runs of full_9b3425f, full_376aed7 and
+clean_92fd79d recorded; they are the same.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of

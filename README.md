@@ -11,20 +11,17 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-The whole `signoff run` gives **SIGNOFF PASS** on the final layout of
-run full_376aed7, with 27 checks passed and nothing pending. That layout
-is the routed layout of commit `f604b20` (the same as run
-full_60325d1's), the threshold-voltage ECO of commit `9b3425f`, and the
-wire ECO and final stage of commit `376aed7`, which clear the single M1
-spacing marker that detailed routing used to leave; the passing run was
-made with commit `604adad`, which only removed that marker's pending row.
-Because those stages came from different commits, the design does not
-count as signed off until `make signoff` rebuilds one commit from a clean
-checkout to the same verdict (see the open items). The figures below come
-from full_376aed7 where the source says so, and otherwise from
-full_60325d1, whose layout differs from it only in the ECO's threshold
-swaps and the wire ECO's two edits (records in [runs/](runs/runs.rst)).
-The picture is of full_376aed7.
+The design is signed off. `make signoff FLOW_THREADS=12` on a clean
+checkout of commit `92fd79d` rebuilt it from RTL to GDS, ECOs included, in
+run clean_92fd79d: the whole `signoff run` gave **SIGNOFF PASS** with 27
+checks passed and nothing pending, and every own check passed. The lock
+check, which that clone could not reach, passed on its own with the same
+limits file. The flow scripts are those of commit `376aed7`, and the
+commits after `92fd79d` change only records and documents. Every figure
+below comes from clean_92fd79d unless the source names another run, and
+it reproduced every figure of run full_376aed7, and the placement and
+global route of run full_60325d1 (records in [runs/](runs/runs.rst)). The picture is
+of clean_92fd79d's final layout.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -36,30 +33,30 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run full_376aed7 |
-| fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_60325d1 |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run full_376aed7 |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_60325d1 |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_60325d1 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run full_60325d1 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_60325d1 |
-| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run full_60325d1 |
-| SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run full_60325d1 |
-| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, runs full_60325d1 and full_376aed7 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run clean_92fd79d |
+| fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run clean_92fd79d |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run clean_92fd79d |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run clean_92fd79d |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run clean_92fd79d |
+| latency | at most 12 cycles | 9 cycles | every bench run, run clean_92fd79d |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run clean_92fd79d |
+| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run clean_92fd79d |
+| SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run clean_92fd79d |
+| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run clean_92fd79d |
 | utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.5% placed and 55.3% final with this flow | runs full_8954610 and full_60325d1; the placed figure from the CI run of commit `5076a02`, whose placement equals full_60325d1's |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_60325d1 |
-| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,431 wire and via shapes | own check, run full_60325d1 |
-| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_60325d1 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after the wire ECO | sign-off, run full_376aed7 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_376aed7 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, runs full_60325d1 and full_376aed7 (VDD) |
-| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run full_376aed7 |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, runs full_60325d1 and full_376aed7 |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_60325d1 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_60325d1 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_60325d1 |
-| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run full_60325d1 |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run full_60325d1 |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run clean_92fd79d |
+| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,432 wire and via shapes | own check, run clean_92fd79d |
+| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run clean_92fd79d |
+| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after the wire ECO | sign-off, run clean_92fd79d |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run clean_92fd79d |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run clean_92fd79d |
+| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run clean_92fd79d |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, run clean_92fd79d |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_92fd79d |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_92fd79d |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run clean_92fd79d |
+| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run clean_92fd79d |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run clean_92fd79d |
 
 ## Building and testing
 
@@ -77,7 +74,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the wire ECO, the final database and the GDS |
-| `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks` |
+| `make signoff FLOW_THREADS=12` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`; 12 threads is the count at which the signed-off layout was made (about 4 hours, 2 h 10 min of it in detailed routing, up to 30 GB) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
@@ -121,25 +118,19 @@ beside detailed routing).
   run full_9b3425f read +10.2 ps at sign-off (+6.7 ps in full_60325d1
   with an aim of 5 ps), above the 4 to 6 ps that flat timing at a top
   level can take. Setup at the slow corner is +5.4 ps, thin.
-- The ECO's last session reads a large negative setup slack after its
-  swaps (-922 ps in full_60325d1, -1,228.5 ps in clean_f604b20), while
-  the final report and sign-off read +5.4 ps on the same database. Its own
-  closing figures are therefore not used. Making the 14 kept swaps again,
-  one at a time, in a session of their own gave no such figure
-  (`runs/full_376aed7.rst`), so the swaps that its hold loop tries and
-  takes back are the remaining suspect; that was not tested.
-- No single commit has yet been run end to end from a clean checkout on
-  this machine. `make signoff FLOW_THREADS=12` on a fresh clone of commit
-  `f604b20` rebuilt full_60325d1's routed layout exactly (global route
-  786,190 um, the same single M1 marker), and was then taken on with later
-  commits for the repair trials, the ECO, the wire ECO and the final stage
-  (`runs/clean_f604b20.rst`, `runs/full_376aed7.rst`). The ECO's output
-  was kept across a commit that changed only the name of its input, a
-  byte-identical copy of the filled routing, by moving its date. A clean
-  rebuild of commit `376aed7` with `make signoff FLOW_THREADS=12` was
-  started on a fresh clone, which took commit `604adad` (the pending row
-  alone) before its sign-off run; at the time of writing its global route
-  matched (786,190 um) and detailed routing was running.
+- The ECO's last session prints a large negative setup slack at its end
+  (-1,228.5 ps in clean_92fd79d), while the final report and sign-off read
+  +5.4 ps on the same database. Copies of that session on the database of
+  clean_92fd79d traced it to the timer's incremental update: with the
+  worst slack read after every swap and every swap taken back, the same 14
+  swaps were made and the session ended at +5.37 ps, sign-off's figure
+  (`runs/clean_92fd79d.rst`). The flow's script still prints the stale
+  figure, and its figures are not used. Whether the setup check inside the
+  hold pass reads stale slacks too was not tested.
+- The design was rebuilt end to end only at `FLOW_THREADS=12`. Runs of
+  the flow repeat exactly only at a fixed thread count, so a run at another
+  count may route differently, and the wire ECO's edit list would then stop
+  the stage (see above).
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
@@ -188,8 +179,8 @@ beside detailed routing).
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
 - `make views` ran through the make target on the final layout of
-  full_376aed7 with commit `eeb5b12` (each corner in its own session, 5
-  minutes on 2 threads). The views were not checked against the layout
+  clean_92fd79d (each corner in its own session, 5.5 minutes on 4
+  threads). The views were not checked against the layout
   beyond the flow's own reports.
 - The flow's stage targets decide by file dates, and the functional SDC is
   an input of synthesis, so an edited constraint file makes any stage
