@@ -15,13 +15,14 @@ The design is signed off. `make signoff FLOW_THREADS=12` on a clean
 checkout of commit `92fd79d` rebuilt it from RTL to GDS, ECOs included, in
 run clean_92fd79d: the whole `signoff run` gave **SIGNOFF PASS** with 27
 checks passed and nothing pending, and every own check passed. The lock
-check, which that clone could not reach, passed on its own with the same
-limits file. The flow scripts are those of commit `376aed7`, and the
-commits after `92fd79d` change only records and documents. Every figure
-below comes from clean_92fd79d unless the source names another run, and
-it reproduced every figure of run full_376aed7, and the placement and
-global route of run full_60325d1 (records in [runs/](runs/runs.rst)). The picture is
-of clean_92fd79d's final layout.
+check was not applicable in that clone, which had no locked limits beside
+it; run on its own in the work area, with the same limits file, it passed.
+The flow scripts are those of commit `376aed7`, and the commits after
+`92fd79d` change only records and documents. The figures below come from
+clean_92fd79d unless the source names another run. That run reproduced
+every figure of run full_376aed7 and the placement and global route of
+run full_60325d1 (records in [runs/](runs/runs.rst)). The picture is of
+clean_92fd79d's final layout.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
