@@ -67,6 +67,8 @@ own-checks: audit-final
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "flow: scan chain check, final database"; \
 	SCAN_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_scan.tcl || status=1; \
+	echo "flow: clock gating check, final database"; \
+	GATING_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_gating.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=6_final.odb \
 		CLOCK_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \

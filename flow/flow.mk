@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # never taken as up to date
 .DELETE_ON_ERROR:
 
-.PHONY: cells synth floorplan place check-floorplan check-scan scan-shift route-repair-bad wire-eco-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
+.PHONY: cells synth floorplan place check-floorplan check-scan check-gating scan-shift route-repair-bad wire-eco-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -77,7 +77,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan check-scan route-repair-bad wire-eco-bad audit early
+flow-ci: place check-floorplan check-scan check-gating route-repair-bad wire-eco-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -211,6 +211,20 @@ route-repair-bad:
 check-scan: place
 	@echo "flow: scan chain check"
 	@SCAN_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_scan.tcl
+
+# Clock gating check of the placed database, and of a damaged copy, which must fail
+check-gating: place
+	@echo "flow: clock gating check"
+	@GATING_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_gating.tcl
+	@echo "flow: clock gating check on a damaged database, must fail"
+	@if GATING_DB=$(FLOW_RESULTS)/3_place.odb GATING_DAMAGE=tests/cases/gating_damage.tcl \
+			openroad -exit -no_init -threads 4 scripts/check_gating.tcl > $(FLOW_BUILD)/gating_bad.log 2>&1; then \
+		cat $(FLOW_BUILD)/gating_bad.log; echo "flow: FAIL: the clock gating check passed a damaged database"; exit 1; \
+	elif grep -q "g_dest\[5\].g_slice.u_dest.credit: 16 bits on the free clock" $(FLOW_BUILD)/gating_bad.log; then \
+		echo "flow: the clock gating check failed on the damaged database, as it must"; \
+	else \
+		cat $(FLOW_BUILD)/gating_bad.log; echo "flow: FAIL: the clock gating check stopped for another reason"; exit 1; \
+	fi
 
 # Scan shift simulation of the final netlist, in Verilator
 scan-shift: final
