@@ -47,6 +47,14 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $master]} { incr slvt_count }
 }
 
+# Read the worst setup slack after every swap. Without it the timer's
+# incremental update left stale required times after hold swaps, and the
+# pass read setup slacks near -1.2 ns on a database that sign-off timed at
+# +5.4 ps (run clean_92fd79d).
+proc refresh_timing {} {
+    sta::with_output_to_variable unused { report_worst_slack -max }
+}
+
 # Next faster threshold voltage of a cell that the approved list allows
 proc faster_master {master} {
     set order {R L L SL}
@@ -77,6 +85,7 @@ proc swap_faster {cell} {
     if {$new_master eq ""} { return "" }
     if {[string match *_SL $new_master] && ($slvt_count + 1.0) / $cell_count > $slvt_limit} { return "" }
     replace_cell $cell [lindex [get_lib_cells */$new_master] 0]
+    refresh_timing
     if {[string match *_SL $new_master]} { incr slvt_count }
     return $master
 }
@@ -86,6 +95,7 @@ proc swap_back {cell master} {
     if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_count -1 }
     if {[string match *_SL $master]} { incr slvt_count }
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    refresh_timing
 }
 
 # Swap a cell one threshold step slower and return its old master, or ""
@@ -98,6 +108,7 @@ proc swap_slower {cell} {
     set cells [get_lib_cells -quiet */$new_master]
     if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} { return "" }
     replace_cell $cell [lindex $cells 0]
+    refresh_timing
     if {$flavor eq "SL"} { incr slvt_count -1 }
     return $master
 }
