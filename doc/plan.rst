@@ -208,11 +208,21 @@ that the held data arrives before the control bit can be seen.
 Clock gates (``ICGx1`` or ``ICGx2``, regular or low threshold) enable each
 destination slice, each pipeline stage by its valid, the output queue
 entries, the profile and counter registers. Their test enable is
-``scan_en``. The 64 sticky dequeue error bits are the exception and run on
-the free clock, because a gate enabled by the OR of all 64 slices' errors
-missed setup by 33 ps at the slow corner in run full_aac10d4. Every gate in front of registers that have a reset value takes
+``scan_en``. Every gate in front of registers that have a reset value takes
 the synchronized reset into its enable, so those registers are clocked
 during reset.
+
+Some registers run on the free clock. A register of one or two bits (a
+valid, a handshake flag, a synchronizer stage) is not gated, because its
+gate would cost as much as the flip-flops it saves. The counters and
+pointers that traffic writes on most cycles (the input stage's held and
+in-flight counts, the output queue's pointers and count, the pool's request
+buffer pointers and last allocated entry) gain nothing from a gate. The 64
+sticky dequeue error bits run on the free clock because a gate enabled by
+the OR of all 64 slices' errors missed setup by 33 ps at the slow corner in
+run full_aac10d4. The clock gating check (``scripts/check_gating.tcl``)
+traces every flip-flop and latch to a clock gate or to a clock port, and
+fails on any other free-running register of three bits or more.
 
 The clock tree is built by the flow's tree builder from ``BUFx12`` cells,
 with clock wires estimated on M5, where they are routed. Before it is built,

@@ -316,11 +316,21 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0
      - 9,223 (final)
      - clean_92fd79d.rst
+   * - resume_c51f968
+     - ``make signoff FLOW_THREADS=12`` of commit ``c51f968`` from the timing ECO on clean_92fd79d's routing: the same final layout, whole sign-off run (SIGNOFF PASS), own checks pass, the clock gating check included
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0102 both modes (FF)
+     - 0
+     - 0
+     - 9,223 (final)
+     - resume_c51f968.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 clean_92fd79d, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off runs of full_9b3425f, full_376aed7 and
-clean_92fd79d recorded; they are the same.
+the figures that the whole sign-off runs of full_9b3425f, full_376aed7,
+clean_92fd79d and resume_c51f968 recorded; they are the same.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of

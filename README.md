@@ -17,12 +17,18 @@ run clean_92fd79d: the whole `signoff run` gave **SIGNOFF PASS** with 27
 checks passed and nothing pending, and every own check passed. The lock
 check was not applicable in that clone, which had no locked limits beside
 it; run on its own in the work area, with the same limits file, it passed.
-The flow scripts are those of commit `376aed7`, and the commits after
-`92fd79d` change only records and documents. The figures below come from
-clean_92fd79d unless the source names another run. That run reproduced
-every figure of run full_376aed7 and the placement and global route of
-run full_60325d1 (records in [runs/](runs/runs.rst)). The picture is of
-clean_92fd79d's final layout.
+Commit `c51f968` changed the flow in one place, the ECO's closing pass,
+which now refreshes its timing after every swap, and added a clock gating
+check. Its `make signoff`, resumed at the timing ECO on clean_92fd79d's
+routing (run resume_c51f968), made the same final layout (DEF, netlist
+and GDS equal apart from their dates), gave SIGNOFF PASS again and passed
+every own check. Synthesis to routing were not run again at `c51f968`;
+their scripts are those of `92fd79d`. The commits after `c51f968` change
+only records and documents. The figures below come from clean_92fd79d
+unless the source names another run. That run reproduced every figure of
+run full_376aed7 and the placement and global route of run full_60325d1
+(records in [runs/](runs/runs.rst)). The picture is of clean_92fd79d's
+final layout.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -54,6 +60,7 @@ not close it.
 | power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run clean_92fd79d |
 | clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, run clean_92fd79d |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_92fd79d |
+| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run resume_c51f968 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_92fd79d |
 | equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run clean_92fd79d |
 | coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run clean_92fd79d |
@@ -68,15 +75,15 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the routing repair on a malformed router report (`make route-repair-bad`) and the wire ECO on a malformed edit list (`make wire-eco-bad`), both of which must fail, the cell audit and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`) and the wire ECO on a malformed edit list (`make wire-eco-bad`), both of which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
-| `make check-floorplan`, `make check-scan`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
+| `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the wire ECO, the final database and the GDS |
 | `make signoff FLOW_THREADS=12` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`; 12 threads is the count at which the signed-off layout was made (about 4 hours, 2 h 10 min of it in detailed routing, up to 30 GB) |
-| `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock report at three corners and on its bad input, and the floorplan check |
+| `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make picture-final` | the routed layout picture in `runs/` |
@@ -84,10 +91,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `92fd79d`, with an empty `HOME` on a newly set-up
-machine, passed in 24 minutes on 8 threads at a lower priority, beside the
-synthesis and placement of another build (36 minutes for commit `3277860`
-beside detailed routing).
+fresh clone of commit `c51f968`, with an empty `HOME`, passed in 25 minutes
+on 8 threads at a lower priority, beside the ECO and sign-off run of
+resume_c51f968 (24 minutes for commit `92fd79d` on a newly set-up machine,
+36 minutes for commit `3277860` beside detailed routing).
 
 ## Layout of the repository
 
@@ -119,16 +126,16 @@ beside detailed routing).
   run full_9b3425f read +10.2 ps at sign-off (+6.7 ps in full_60325d1
   with an aim of 5 ps), above the 4 to 6 ps that flat timing at a top
   level can take. Setup at the slow corner is +5.4 ps, thin.
-- The ECO's last session prints a large negative setup slack at its end
-  (-1,228.5 ps in clean_92fd79d), while the final report and sign-off read
-  +5.4 ps on the same database. Copies of that session on the database of
-  clean_92fd79d traced it to the timer's incremental update: with the
-  worst slack read after every swap and every swap taken back, the same 14
-  swaps were made and the session ended at +5.37 ps, sign-off's figure
-  (`runs/clean_92fd79d.rst`). The flow's script still prints the stale
-  figure, and its figures are not used. Whether the setup check inside the
-  hold pass reads stale slacks too was not tested.
-- The design was rebuilt end to end only at `FLOW_THREADS=12`. Runs of
+- The ECO's last session printed a large negative setup slack at its end
+  in clean_92fd79d (-1,228.5 ps), while sign-off read +5.4 ps on the same
+  database. Copies of that session traced it to the timer's incremental
+  update after the hold swaps (`runs/clean_92fd79d.rst`). Since commit
+  `c51f968` the pass reads the worst setup slack after every swap and
+  every swap taken back. In run resume_c51f968 it made the same swaps as
+  before and printed +5.37 ps (`runs/resume_c51f968.rst`), so the stale
+  slacks changed no decision on this routing.
+- The design was rebuilt end to end only at `FLOW_THREADS=12`, and at
+  commit `c51f968` only from the timing ECO on. Runs of
   the flow repeat exactly only at a fixed thread count, so a run at another
   count may route differently, and the wire ECO's edit list would then stop
   the stage (see above).
@@ -149,6 +156,10 @@ beside detailed routing).
 - The placement of this flow is 3% longer in half-perimeter than that of
   run full_aac10d4 (516,224 um against 500,950 um). The cause was not traced
   beyond the margins and the M7 pitch (`runs/trials_8c7a2c6.rst`).
+- The clock gating check finds buffers and inverters in a clock path by
+  their cell names and does not judge whether a gate's enable is ever low.
+  Registers of one or two bits may run on the free clock without being
+  listed.
 - The synthesized SLVT share is 27.1%, close to the 28% limit; the final
   share is 21.6%.
 - Review finding R4: on the final layout of full_60325d1 with its SPEF,
