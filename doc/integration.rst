@@ -146,6 +146,7 @@ corner loaded, because with several corners loaded the fast model takes the
 slow clock-to-output delays and hides hold misses at the chip level. The
 models are written without the port drivers of the block's constraints,
 which would otherwise be counted into every arc. The block's own clock
-latency is inside each model's arcs (``out_valid`` leaves 766 ps after the
-clock pin at the slow corner and 432 ps at the fast one, in the views of run
-full_aac10d4), so the chip's tree treats the clock pin as one sink.
+latency is inside each model's arcs, so the chip's tree treats the clock
+pin as one sink. Into 5 fF, ``out_valid`` falls 723 ps after the clock pin
+at the slow corner and 444 ps after it at the fast one, the later of its two
+edges (views of run clean_92fd79d).
