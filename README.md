@@ -17,12 +17,12 @@ run clean_92fd79d: the whole `signoff run` gave **SIGNOFF PASS** with 27
 checks passed and nothing pending, and every own check passed. The lock
 check was not applicable in that clone, which had no locked limits beside
 it; run on its own in the work area, with the same limits file, it passed.
-Commit `c51f968` changed the flow in one place, the ECO's closing pass,
-which now refreshes its timing after every swap, and added a clock gating
-check. Its `make signoff`, resumed at the timing ECO on clean_92fd79d's
+Commits `44deb73` and `c51f968` then added a clock gating check and
+changed the flow in one place, the ECO's closing pass, which now refreshes
+its timing after every swap. The `make signoff` of `c51f968`, resumed at the timing ECO on clean_92fd79d's
 routing (run resume_c51f968), made the same final layout (DEF, netlist
 and GDS equal apart from their dates), gave SIGNOFF PASS again and passed
-every own check. Synthesis to routing were not run again at `c51f968`;
+every own check. Synthesis to routing was not run again at `c51f968`;
 their scripts are those of `92fd79d`. The commits after `c51f968` change
 only records and documents. The figures below come from clean_92fd79d
 unless the source names another run. That run reproduced every figure of
