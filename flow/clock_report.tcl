@@ -29,7 +29,10 @@ proc fail {message} {
     incr failures
     puts "clock_report: FAIL: $message"
 }
-set report [open $::env(REPORTS_DIR)/clock_$corner.rpt w]
+# Name the report by corner and database, so that the bad-input run keeps its own
+set report_name clock_${corner}_[file rootname [file tail $odb_file]]
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} { append report_name _bad }
+set report [open $::env(REPORTS_DIR)/$report_name.rpt w]
 proc line {text} {
     global report
     puts $text
