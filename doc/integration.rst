@@ -93,6 +93,79 @@ Clocks
 In scan shift mode both clock ports carry the 100 MHz scan clock and
 ``scan_en`` is 1. In functional mode ``scan_en`` must be tied to 0.
 
+The block's clock trees are built and balanced inside it. The table gives
+the insertion delay from each clock pin to the clock pins of the block's
+flip-flops and latches, and the skew between them, as ``make clock-report``
+measured them on the final layout with its extracted parasitics. The
+chip's tree should balance the block's clock pins against other sinks by
+the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion min, ps
+     - insertion mean, ps
+     - insertion max, ps
+     - skew, ps
+     - SRAM clock pins, ps
+   * - ``core_clk``
+     - slow
+     - 6,693
+     - 344.2
+     - 404.6
+     - 519.8
+     - 175.6
+     - 320.1 to 466.6
+   * - ``core_clk``
+     - typical
+     - 6,693
+     - 259.9
+     - 303.7
+     - 406.8
+     - 146.9
+     - 241.3 to 346.5
+   * - ``core_clk``
+     - fast
+     - 6,693
+     - 210.8
+     - 246.4
+     - 341.4
+     - 130.5
+     - 195.7 to 282.3
+   * - ``fab_clk``
+     - slow
+     - 115
+     - 391.4
+     - 402.8
+     - 407.1
+     - 15.7
+     -
+   * - ``fab_clk``
+     - typical
+     - 115
+     - 291.5
+     - 298.1
+     - 301.1
+     - 9.6
+     -
+   * - ``fab_clk``
+     - fast
+     - 115
+     - 235.2
+     - 239.2
+     - 241.5
+     - 6.3
+     -
+
+The registers on port paths (358 on ``core_clk``, 85 on ``fab_clk``) are
+clocked within 12.7 ps of their clock's mean at the slow corner, 8.8 ps at
+the typical and 7.5 ps at the fast corner. The port budgets above are
+counted from that mean (figures of the final layout of run clean_92fd79d,
+reread in run resume_c51f968 on the same layout).
+
 Power
 -----
 

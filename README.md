@@ -58,7 +58,7 @@ not close it.
 | DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run clean_92fd79d |
 | IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run clean_92fd79d |
 | power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run clean_92fd79d |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT | sign-off and own clock report, run clean_92fd79d |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT; `core_clk` insertion 404.6 ps mean, 175.6 ps skew at SS, `fab_clk` 402.8 ps and 15.7 ps (every corner in the integration notes) | sign-off and own clock report, run clean_92fd79d |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_92fd79d |
 | clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run resume_c51f968 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_92fd79d |
