@@ -82,7 +82,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair, the wire ECO, the final database and the GDS |
-| `make signoff FLOW_THREADS=12` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`; 12 threads is the count at which the signed-off layout was made (about 4 hours, 2 h 10 min of it in detailed routing, up to 30 GB) |
+| `make signoff FLOW_THREADS=12` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`, `make views` and `make picture-final`; 12 threads is the count at which the signed-off layout was made (about 4 hours, 2 h 10 min of it in detailed routing, up to 30 GB) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
