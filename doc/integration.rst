@@ -163,8 +163,8 @@ the mean.
 The registers on port paths (358 on ``core_clk``, 85 on ``fab_clk``) are
 clocked within 12.7 ps of their clock's mean at the slow corner, 8.8 ps at
 the typical and 7.5 ps at the fast corner. The port budgets above are
-counted from that mean (figures of the final layout of run clean_92fd79d,
-reread in run resume_c51f968 on the same layout).
+counted from that mean (figures of the final layout of run clean_708df7c,
+equal to those of clean_92fd79d).
 
 Power
 -----
@@ -222,4 +222,4 @@ which would otherwise be counted into every arc. The block's own clock
 latency is inside each model's arcs, so the chip's tree treats the clock
 pin as one sink. Into 5 fF, ``out_valid`` falls 723 ps after the clock pin
 at the slow corner and 444 ps after it at the fast one, the later of its two
-edges (views of run clean_92fd79d).
+edges (views of runs clean_92fd79d and clean_708df7c, which are equal).

@@ -326,11 +326,22 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0
      - 9,223 (final)
      - resume_c51f968.rst
+   * - clean_708df7c
+     - ``make signoff FLOW_THREADS=12`` of commit ``708df7c`` from a clean checkout in the work area: the same final layout as clean_92fd79d, whole sign-off run (SIGNOFF PASS, 28 passed, lock included), own checks, views and picture
+     - 79,564 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0102 both modes (FF)
+     - 0
+     - 0
+     - 9,223 (final)
+     - clean_708df7c.rst
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 clean_92fd79d, made by ``make picture-final``. ``runs/signoff.csv`` holds
 the figures that the whole sign-off runs of full_9b3425f, full_376aed7,
-clean_92fd79d and resume_c51f968 recorded; they are the same.
+clean_92fd79d, resume_c51f968 and clean_708df7c recorded; they are the
+same.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of

@@ -12,23 +12,16 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 ![final layout](runs/mca_final.png)
 
 The design is signed off. `make signoff FLOW_THREADS=12` on a clean
-checkout of commit `92fd79d` rebuilt it from RTL to GDS, ECOs included, in
-run clean_92fd79d: the whole `signoff run` gave **SIGNOFF PASS** with 27
-checks passed and nothing pending, and every own check passed. The lock
-check was not applicable in that clone, which had no locked limits beside
-it; run on its own in the work area, with the same limits file, it passed.
-Commits `44deb73` and `c51f968` then added a clock gating check and
-changed the flow in one place, the ECO's closing pass, which now refreshes
-its timing after every swap. The `make signoff` of `c51f968`, resumed at the timing ECO on clean_92fd79d's
-routing (run resume_c51f968), made the same final layout (DEF, netlist
-and GDS equal apart from their dates), gave SIGNOFF PASS again and passed
-every own check. Synthesis to routing was not run again at `c51f968`;
-their scripts are those of `92fd79d`. The commits after `c51f968` change
-only records and documents. The figures below come from clean_92fd79d
-unless the source names another run. That run reproduced every figure of
-run full_376aed7 and the placement and global route of run full_60325d1
-(records in [runs/](runs/runs.rst)). The picture is of clean_92fd79d's
-final layout.
+checkout of commit `708df7c` rebuilt it from RTL to GDS, ECOs included, in
+run clean_708df7c: the whole `signoff run` gave **SIGNOFF PASS** with 28
+checks passed, the lock check among them, and nothing pending, every own
+check passed, and the same target then wrote the hand-off views and the
+picture. The commits after `708df7c` change only records and documents.
+The run made the same final layout as the earlier clean run
+clean_92fd79d (netlist equal, DEF and GDS equal apart from their dates)
+and recorded the same sign-off figures. The figures below come from
+clean_708df7c unless the source names another run (records in
+[runs/](runs/runs.rst)). The picture is of its final layout.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -40,31 +33,31 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run clean_92fd79d |
-| fabric clock | 500 MHz | worst fab_clk path +96.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run clean_92fd79d |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run clean_92fd79d |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run clean_92fd79d |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run clean_92fd79d |
-| latency | at most 12 cycles | 9 cycles | every bench run, run clean_92fd79d |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run clean_92fd79d |
-| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run clean_92fd79d |
-| SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run clean_92fd79d |
-| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run clean_92fd79d |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS, +129.8 ps at TT, +148.6 ps at FF; hold +21.2 ps at SS, +16.7 ps at TT, +10.2 ps at FF | sign-off, run clean_708df7c |
+| fabric clock | 500 MHz | worst fab_clk path +96.8 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run clean_708df7c |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +10.2 ps at FF; output hold passes | sign-off, run clean_708df7c |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run clean_708df7c |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run clean_708df7c |
+| latency | at most 12 cycles | 9 cycles | every bench run, run clean_708df7c |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run clean_708df7c |
+| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run clean_708df7c |
+| SLVT share | at most 28% | 27.1% synthesized, 19.5% placed, 21.6% final | own check, run clean_708df7c |
+| placed cells | about 48,000 | 79,564 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run clean_708df7c |
 | utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.5% placed and 55.3% final with this flow | runs full_8954610 and full_60325d1; the placed figure from the CI run of commit `5076a02`, whose placement equals full_60325d1's |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run clean_92fd79d |
-| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,432 wire and via shapes | own check, run clean_92fd79d |
-| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run clean_92fd79d |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after the wire ECO | sign-off, run clean_92fd79d |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run clean_92fd79d |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run clean_92fd79d |
-| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run clean_92fd79d |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT; `core_clk` insertion 404.6 ps mean, 175.6 ps skew at SS, `fab_clk` 402.8 ps and 15.7 ps (every corner in the integration notes) | sign-off and own clock report, run clean_92fd79d |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_92fd79d |
-| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run resume_c51f968 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_92fd79d |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run clean_92fd79d |
-| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run clean_92fd79d |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run clean_92fd79d |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run clean_708df7c |
+| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,799,432 wire and via shapes | own check, run clean_708df7c |
+| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run clean_708df7c |
+| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after the wire ECO | sign-off, run clean_708df7c |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run clean_708df7c |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run clean_708df7c |
+| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run clean_708df7c |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 12.7 ps (SS), 8.8 ps (TT), 7.5 ps (FF) of the mean; clock slew 59.4 ps at TT; `core_clk` insertion 404.6 ps mean, 175.6 ps skew at SS, `fab_clk` 402.8 ps and 15.7 ps (every corner in the integration notes) | sign-off and own clock report, run clean_708df7c |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_708df7c |
+| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run clean_708df7c |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_708df7c |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run clean_708df7c |
+| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run clean_708df7c |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run clean_708df7c |
 
 ## Building and testing
 
@@ -91,9 +84,9 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `c51f968`, with an empty `HOME`, passed in 25 minutes
-on 8 threads at a lower priority, beside the ECO and sign-off run of
-resume_c51f968 (24 minutes for commit `92fd79d` on a newly set-up machine,
+fresh clone of commit `708df7c`, with an empty `HOME`, passed in 26 minutes
+on 8 threads at a lower priority, beside the first stages of run
+clean_708df7c (24 minutes for commit `92fd79d` on a newly set-up machine,
 36 minutes for commit `3277860` beside detailed routing).
 
 ## Layout of the repository
@@ -131,14 +124,15 @@ resume_c51f968 (24 minutes for commit `92fd79d` on a newly set-up machine,
   database. Copies of that session traced it to the timer's incremental
   update after the hold swaps (`runs/clean_92fd79d.rst`). Since commit
   `c51f968` the pass reads the worst setup slack after every swap and
-  every swap taken back. In run resume_c51f968 it made the same swaps as
-  before and printed +5.37 ps (`runs/resume_c51f968.rst`), so the stale
-  slacks changed no decision on this routing.
-- The design was rebuilt end to end only at `FLOW_THREADS=12`, and at
-  commit `c51f968` only from the timing ECO on. Runs of
-  the flow repeat exactly only at a fixed thread count, so a run at another
-  count may route differently, and the wire ECO's edit list would then stop
-  the stage (see above).
+  every swap taken back. In runs resume_c51f968 and clean_708df7c it made
+  the same swaps as before and printed +5.37 ps
+  (`runs/resume_c51f968.rst`), so the stale slacks changed no decision on
+  this routing.
+- The design was rebuilt end to end only at `FLOW_THREADS=12` (runs
+  clean_92fd79d and clean_708df7c, the same layout). Runs of the flow
+  repeat exactly only at a fixed thread count, so a run at another count
+  may route differently, and the wire ECO's edit list would then stop the
+  stage (see above).
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
@@ -190,10 +184,11 @@ resume_c51f968 (24 minutes for commit `92fd79d` on a newly set-up machine,
   the old model.
 - Detailed routing of this design needs 24 to 34 GB, a full routing or an
   ECO alike, so two routings side by side run the machine out of memory.
-- `make views` ran through the make target on the final layout of
-  clean_92fd79d (each corner in its own session, 5.5 minutes on 4
-  threads). The views were not checked against the layout
-  beyond the flow's own reports.
+- `make views` ran as part of `make signoff` in run clean_708df7c (each
+  corner in its own session, about 6 minutes on 12 threads), and its
+  models, abstract and constraints equal those of clean_92fd79d apart from
+  dates. The views were not checked against the layout beyond the flow's
+  own reports.
 - The flow's stage targets decide by file dates, and the functional SDC is
   an input of synthesis, so an edited constraint file makes any stage
   target, `make own-checks` included, rebuild from synthesis. On a finished
