@@ -96,3 +96,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles: accept to out_valid, no back-pressure
 max = 12
+
+# outline fixed at RTL freeze: 52% utilization, 1.4 to 1 (die 222.048 x 159.84 um)
+[[goal]]
+figure = "die_area_um2"
+min = 35400
+max = 35500
