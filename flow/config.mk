@@ -71,6 +71,14 @@ export IO_PLACER_V = M5
 # HB3xp67 delay cell, which costs 80 ps at every port.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(MCA_ROOT)/flow/connect.tcl
+
+# Repair cell choice. The HB delay cells are left to hold repair: slew, load
+# and setup repair see them as don't-use (flow/repair_cells.tcl, read by the
+# resizer's stages). In run full_60325d1 the slew repair put HB1xp67 on two
+# long signal wires, 100 ps on the last setup path, where a buffer of the
+# same drive takes a third of that.
+export PRE_RESIZE_TCL = $(MCA_ROOT)/flow/repair_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MCA_ROOT)/flow/repair_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(MCA_ROOT)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

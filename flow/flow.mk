@@ -3,13 +3,20 @@
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_BUILD := build/flow
-FLOW_THREADS := 8
+# The released layout is built at 12 threads. Detailed routing and the
+# repair stages give another layout at another count.
+FLOW_THREADS := 12
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/mca/base
 CELL_LISTS := $(FLOW_BUILD)/cells
 FLOW_MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_128x64
 
-# DFFHQx4 is on the approved list but has no scan twin, so synthesis must not map to it
-FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
+# Approved cells that the implementation leaves out. DFFHQx4 has no scan
+# twin. The Y pin of NAND5xp2 has its M1 bar 9 nm from the cell edge, half
+# the M1 spacing, so a via pad on it reaches the edge and clashes with any
+# abutting pin 17 nm from its own edge (MAJIxp5, NOR5xp2, the flops' outputs).
+# Detailed routing of run clean_708df7c ended with that marker.
+FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L \
+	NAND5xp2_ASAP7_75t_L NAND5xp2_ASAP7_75t_R NAND5xp2_ASAP7_75t_SL
 
 # ORFS, with the platform's don't-use list replaced on the command line
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -23,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # never taken as up to date
 .DELETE_ON_ERROR:
 
-.PHONY: cells synth floorplan place check-floorplan check-scan check-gating scan-shift route-repair-bad wire-eco-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
+.PHONY: cells synth floorplan place check-floorplan check-scan check-gating scan-shift route-repair-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -77,7 +84,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan check-scan check-gating route-repair-bad wire-eco-bad audit early
+flow-ci: place check-floorplan check-scan check-gating route-repair-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -94,7 +101,7 @@ route: cts
 # (flow/route_repair.tcl) moves a cell at each marker two sites aside where
 # filler stands, holds every other net as fixed wiring, and routes the nets
 # at and near the marker again; it keeps the result only if the router's
-# markers fall, and writes its database as 5_route.odb, which the final
+# markers fall. Its database, copied to 5_route.odb, is what the final
 # stage reads. It runs only with ROUTE_REPAIR=1: in run full_37ae554 it
 # took the router's one M1 marker to none, but sign-off's fresh check then
 # found 21 corner-spacing and end-of-line markers on M2 to M4 between the
@@ -107,7 +114,7 @@ ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SL
 REPAIR := REPAIR_WINDOW=0.5 REPAIR_HOLD=2 REPAIR_MOVE_SITES=2 REPAIR_DRT_ARGS=-no_pin_access
 
 eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_wire_eco.odb
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 	@echo "flow: timing ECO on the routed database, repair"
@@ -132,59 +139,15 @@ else
 	@echo "flow: routing repair left out (ROUTE_REPAIR=0), the ECO's database passed on unchanged"
 	@cp $< $@
 endif
-	@touch $@
-
-# Wire ECO: the edits listed in WIRE_ECO_EDITS, made on single wires of the
-# routed database by flow/wire_eco.py, which writes 5_route.odb for the
-# final stage. The router's own checker runs over a box round the edits and
-# the router's markers before them (it must find a marker there, or the
-# list does not fit this routing) and after them (it must find none).
-# With WIRE_ECO_EDITS empty (as with ROUTE_REPAIR=1, whose routing the
-# list does not fit), the database passes on unchanged.
-WIRE_ECO_EDITS ?= flow/wire_eco_edits.txt
-WIRE_ECO = openroad -python -exit -no_init -threads $(FLOW_THREADS) flow/wire_eco.py
-FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/mca/base
-FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/mca/base
-
-$(FLOW_RESULTS)/5_6_wire_eco.odb: $(FLOW_RESULTS)/5_5_repair.odb flow/wire_eco.py $(WIRE_ECO_EDITS)
-ifneq ($(strip $(WIRE_ECO_EDITS)),)
-	@echo "flow: wire ECO, the router's checker before the edits"
-	@$(WIRE_ECO) check $(WIRE_ECO_EDITS) $(FLOW_REPORTS)/5_route_drc.rpt $< \
-		$(FLOW_REPORTS)/5_6_wire_eco_before.rpt markers > $(FLOW_LOGS)/5_6_wire_eco_before.log 2>&1; \
-		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco_before.log; exit $$status
-	@echo "flow: wire ECO, edits"
-	@$(WIRE_ECO) apply $(WIRE_ECO_EDITS) $< $@ > $(FLOW_LOGS)/5_6_wire_eco.log 2>&1; \
-		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco.log; exit $$status
-	@echo "flow: wire ECO, the router's checker after the edits"
-	@$(WIRE_ECO) check $(WIRE_ECO_EDITS) $(FLOW_REPORTS)/5_route_drc.rpt $@ \
-		$(FLOW_REPORTS)/5_6_wire_eco_after.rpt none > $(FLOW_LOGS)/5_6_wire_eco_after.log 2>&1; \
-		status=$$?; grep FLW $(FLOW_LOGS)/5_6_wire_eco_after.log; exit $$status
-else
-	@echo "flow: wire ECO left out (WIRE_ECO_EDITS empty), the database passed on unchanged"
-	@cp $< $@
-endif
 	@cp $@ $(FLOW_RESULTS)/5_route.odb
 	@touch $@
-
-# The wire ECO must stop on an edit list that it can't read
-wire-eco-bad:
-	@echo "flow: wire ECO on a malformed edit list, must fail"
-	@mkdir -p $(FLOW_BUILD)
-	@openroad -python -exit -no_init -threads 1 flow/wire_eco.py parse tests/cases/wire_eco_bad.txt \
-		> $(FLOW_BUILD)/wire_eco_bad.log 2>&1; \
-	status=$$?; cat $(FLOW_BUILD)/wire_eco_bad.log | grep FLW; \
-	if [ $$status -ne 0 ] && grep -q "ERROR FLW-0980" $(FLOW_BUILD)/wire_eco_bad.log; then \
-		echo "flow: the wire ECO stopped on the malformed edit list, as it must"; \
-	else \
-		echo "flow: FAIL: the wire ECO did not stop on the malformed edit list"; exit 1; \
-	fi
 
 final: eco
 	@echo "flow: final database, netlist and GDS"
 	@$(ORFS) finish
 
 # Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_6_wire_eco.odb 5_route.odb 6_final.odb 6_final.v
+FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
 
 audit-final: final
 	@echo "flow: cell audit of every stage"

@@ -1,5 +1,7 @@
 # Clock tree preparation
 
+source [file join [file dirname [info script]] repair_cells.tcl]
+
 # Estimate clock wires on M5, where the router puts them, not at the
 # platform's figure, which is nearly three times M5's resistance
 set_wire_rc -clock -layer M5
