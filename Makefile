@@ -42,6 +42,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
+include flow/view_checks.mk
 
 # Small copy of the placed layout picture for the README (ImageMagick)
 picture: build/flow/place.checked
