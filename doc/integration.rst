@@ -189,37 +189,71 @@ south edge, holds no cells and no wiring on M1 to M7. It is reserved for the
 chip's process and thermal monitor. The block's M8 and M9 power mesh crosses
 it.
 
-Hand-off views
---------------
+Views
+-----
 
-``make views`` writes the views of the finished layout to ``build/views``:
+``make views`` writes the views of the finished layout to ``build/views``.
+They are build output and are not committed; ``make views`` makes them again
+from the final results, and ``make view-checks`` then checks them against
+the final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 20 22 44
 
    * - file
-     - contents
+     - made by
+     - chip team uses it for
+     - checked
    * - ``mca.gds``
-     - the layout, streamed with the platform's layer map; the SRAM cells
-       are empty abstracts
+     - final stage (``6_final.gds``), copied by ``make views``; no corner
+     - the chip's layout merge
+     - sign-off reads it as ``6_final.gds``; no view check. The SRAM cells
+       are empty abstracts.
    * - ``mca.lef``
-     - the abstract, with the pins and the occupied layers
+     - ``make views``, typical session (``write_abstract_lef``); no corner
+     - floorplan, placement and routing of the chip
+     - ``scripts/check_abstract.py``: every pin is a pin of ``6_final.def``
+       with its direction, layer and shape, the signal pins follow the edges,
+       layers and order of the table in "Pin order" above, and the size is
+       the die. The obstructions are not checked; they cover the whole block
+       on M1 to M9.
    * - ``mca.v``
-     - the final netlist, without fill and tap cells
+     - final stage (``6_final.v``), copied by ``make views``; no corner
+     - the chip's netlist, for simulation, equivalence and timing
+     - ``scripts/check_netlist.tcl``: the same instances with the same
+       masters as ``6_final.odb`` without its fillers, decaps and taps, and
+       every master on the approved cell list. Not its function.
    * - ``mca.spef``
-     - the extracted parasitics of the routed layout
+     - ``make views``, typical session (``extract_parasitics``); the
+       platform's one extraction corner
+     - the chip's flat timing through the block
+     - no view check; the timing model check reads ``6_final.spef``, which
+       differs from it only in its date line
    * - ``mca_slow.lib``, ``mca_typical.lib``, ``mca_fast.lib``
-     - the timing model at each corner, with the built clock tree
+     - ``make views``, one session a corner (``write_timing_model``)
+     - the chip's timing with the block as one cell
+     - ``scripts/check_timing_model.tcl``, each corner in a session of its
+       own: every port has its arcs, and the setup of ``in_desc`` and
+       ``pool_req_valid`` and the clock to output of ``out_valid`` and
+       ``ahb_hreadyout`` are within 3% (at least 5 ps) of the block's own
+       timing on the final layout. Not the other ports' values, the hold
+       arcs' values or the combinational arcs.
    * - ``mca_func.sdc``, ``mca_shift.sdc``
-     - the constraints of each mode, with the port delays written out
+     - ``make views``, typical session for each mode
+     - the block's budgets in the chip's constraints
+     - no view check
 
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because with several corners loaded the fast model takes the
 slow clock-to-output delays and hides hold misses at the chip level. The
 models are written without the port drivers of the block's constraints,
-which would otherwise be counted into every arc. The block's own clock
-latency is inside each model's arcs, so the chip's tree treats the clock
-pin as one sink. Into 5 fF, ``out_valid`` falls 723 ps after the clock pin
-at the slow corner and 444 ps after it at the fast one, the later of its two
-edges (views of runs clean_92fd79d and clean_708df7c, which are equal).
+which would otherwise be counted into every arc, and without its derates.
+The block's own clock latency is inside each model's arcs, so the chip's
+tree treats the clock pin as one sink: a setup arc is the data delay from
+the pin less the capturing register's clock latency, plus its setup time.
+Into 5 fF, ``out_valid`` falls 723 ps after the clock pin at the slow corner
+and 444 ps after it at the fast one, the later of its two edges (views of
+runs clean_92fd79d and clean_708df7c, which are equal). The clock-to-output
+arcs are 5 to 13 ps later than the block's own timing into 5 fF, and each
+has one table, the latest path, for both the chip's setup and hold checks.
