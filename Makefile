@@ -79,12 +79,14 @@ own-checks: audit-final
 	exit $$status
 
 # Whole sign-off run of the finished layout, figures recorded in runs/signoff.csv,
-# then the own checks, the hand-off views and the layout picture. Each runs
-# even when an earlier one fails.
+# then the own checks, the hand-off views with their checks and the layout
+# picture. Each runs even when an earlier one fails.
 signoff: final bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks-bad || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	exit $$status

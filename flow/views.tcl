@@ -25,6 +25,11 @@ if {![file readable $spef]} {
 }
 read_spef $spef
 
+# Hand over sign-off's constraints. The flow's own setting leaves scan_en
+# free for the repair of shift paths, which the chip's functional timing
+# must not see.
+unset -nocomplain ::env(MCA_SCAN_FREE)
+
 # Write the shift mode's constraints alone, in a session of their own
 set ::clock_tree_built 1
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {

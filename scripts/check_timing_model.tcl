@@ -134,6 +134,7 @@ puts "timing_model: reading [file tail $::env(MODEL_SPEF)]"
 read_spef $::env(MODEL_SPEF)
 set ::clock_tree_built 1
 set ::env(MCA_VIEW) 1
+unset -nocomplain ::env(MCA_SCAN_FREE)
 source $::env(MCA_SDC)
 set_clock_latency -source 0 [all_clocks]
 
