@@ -86,3 +86,33 @@ scheme = "qualified"
 from = ["u_bridge.br_rdata", "u_bridge.br_err"]
 to = ["u_ahb.rdata_q", "u_ahb.ahb_hresp", "u_ahb.rdvalid_q", "u_ahb.ready_q"]
 reason = "read data and error held by the core half while its acknowledge is high, taken by the AHB slave on the synchronized acknowledge"
+
+# Faults of the review's serious findings (doc/design_review.rst), each
+# undoing that finding's fix; the bench run that the review names must fail
+[[fault]]
+patch = "tests/faults/r1_single_candidate.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+patch = "tests/faults/r2_partners_not_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r3_no_wait.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/s1_choice_by_alloc.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+patch = "tests/faults/s2_ready_from_pin.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/s3_held_data_reset.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/s4_hreadyout_in_reset.patch"
+fails = "bench:run/test=fab_reset"
