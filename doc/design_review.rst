@@ -5,21 +5,24 @@ The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it. The first review found R1 to R15. A
 second review of the plan and the requirements found S1 to S5. Each row
 gives the failing case, its severity, the fix that is now in the plan and
-the interface, and the test or run that covers it. Bench runs are named by
-their plusargs (``test=NAME``).
+the interface, the test or run that covers it, and the ``[[fault]]`` of
+``signoff/mca.toml`` that undoes the fix and must be caught by that test
+(``signoff run signoff/mca.toml --only faults``), or why there is none.
+Bench runs are named by their plusargs (``test=NAME``).
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 38 30 18
+   :widths: 5 8 30 25 15 17
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - fault
    * - R1
      - serious
      - Two pruned packets back to back take pool entry 0, because the second
@@ -28,6 +31,7 @@ First review
      - Two candidates registered a cycle ahead, the first free entry and the
        next one (see S1 for the selection rule).
      - ``test=prune``, which reads every entry back against the model
+     - ``r1_single_candidate``
    * - R2
      - serious
      - A core reset alone in mid-traffic frees pool entries that the
@@ -36,6 +40,8 @@ First review
      - ``core_rst_n`` resets the whole core domain and its link partners
        with it, as the integration notes require.
      - ``test=core_reset``, which resets the link models with the block
+     - ``r2_partners_not_reset``: the fix is a rule of integration, so the
+       fault stops the bench resetting its link partners with the block
    * - R3
      - serious
      - After a fabric reset during an access, the next access is completed
@@ -44,6 +50,10 @@ First review
      - After its reset, the fabric half raises no request until the core
        half's synchronized acknowledge is low (extended by S3).
      - ``test=fab_reset``
+     - ``r3_no_wait``, which also drops the S3 wait: with the 16-cycle hold
+       of S3 in place, dropping the acknowledge wait alone changes nothing at
+       the interface at the stated clocks, since the core half ends any
+       access well within the hold
    * - R4
      - serious
      - S5 needed the return decode, a fan-out of 64 over about 170 um, the
@@ -54,6 +64,11 @@ First review
        bit of *p* - 2; updates registered a second time beside each slice
        group.
      - placed timing at SS, worst S5 and S6 paths in the runs record
+     - none: its fix is a timing property, judged only by placed or routed
+       timing at SS (``flow/stage_paths.tcl`` reports and does not fail; the
+       slack check needs the routed layout), and a fault would need the flow
+       rebuilt on a copy, hours long; the function is unchanged, so no bench
+       run can catch it
    * - R5
      - moderate
      - A 12-entry output queue with ``in_ready`` computed without this
@@ -62,12 +77,14 @@ First review
      - Queue of latency plus two entries; ``in_ready`` from next-cycle
        counts.
      - ``test=backpressure``; ``FIGURE mpps`` of ``test=workload``
+     - none planted; moderate
    * - R6
      - moderate
      - A spare cycle used to split the S6 popcount puts a stage inside the
        loop, so one descriptor is accepted every two cycles.
      - Spare cycles only outside S5 to S7.
      - ``FIGURE mpps`` and ``FIGURE latency_cycles`` of ``test=workload``
+     - none planted; moderate, a throughput figure
    * - R7
      - moderate
      - With writes first on the single-port pool a read could wait 127
@@ -76,6 +93,7 @@ First review
      - Variable, in-order response latency; ``in_ready`` reserves a pool
        entry for every descriptor in flight; the sustained limit is stated.
      - ``test=poolfull``, every packet pruned with a slow reader
+     - none planted; moderate
    * - R8
      - moderate
      - A core reset pulse shorter than a ``fab_clk`` period was missed by a
@@ -83,6 +101,7 @@ First review
      - The fabric domain sees the core reset through a reset synchronizer
        that asserts at once.
      - ``test=short_reset``
+     - none planted; moderate
    * - R9
      - moderate
      - Registers behind clock gates whose enables are 0 during reset get no
@@ -90,12 +109,15 @@ First review
      - The synchronized reset is part of every such gate's enable.
      - ``tests/xreset.sh``, a four-state Icarus run of the reset with a
        strict clock-gate model
+     - none planted; ``tests/xreset.sh --bad`` applies
+       ``tests/cases/xreset_bad.patch``, its own bad input
    * - R10
      - moderate
      - Ready and valid outputs forced low from the raw reset pin break the
        rule that the raw pin reaches only synchronizers.
      - They are forced low from the reset synchronizer's output.
      - signoff crossings; ``test=core_reset``
+     - none planted; crossings need a synthesised netlist in the project
    * - R11
      - moderate
      - ``NUM_DEST`` set from a count before tree and hold buffers misses the
@@ -103,6 +125,7 @@ First review
      - The rule is on placed cells in the final layout, with the buffer
        share measured at the first placement.
      - cell counts at synthesis and placement in the runs record
+     - none: a cell-count rule of the flow
    * - R12
      - moderate
      - Four north banks abutted from the west edge opened a bank channel
@@ -110,37 +133,43 @@ First review
      - The north row leaves the keep-out's column free, two banks on each
        side.
      - the floorplan check; congestion at global route
+     - none: the floorplan check needs a placed layout;
+       ``tests/cases/floorplan_damage.tcl`` is its bad input
    * - R13
      - minor
      - Credit 65535 plus a return was compared as 65735 while the counter
        saturates, admitting a packet the counter can't pay for.
      - Checks use the saturated value.
      - ``test=extremes``
+     - none planted; minor
    * - R14
      - minor
      - ``k + F`` wrapped in 16 bits and ``L - k`` in 14 bits, passing every
        destination.
      - 18-bit sums, signed ``L - k``.
      - ``test=extremes``
+     - none planted; minor
    * - R15
      - minor
      - In functional mode ``scan_out`` is an unconstrained endpoint, so the
        placement check fails.
      - ``scan_out`` is gated by ``scan_en``, held 0 in functional mode.
      - ``signoff run --early`` in CI
+     - none: the early run needs a placed layout
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 38 30 18
+   :widths: 5 8 30 25 15 17
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - fault
    * - S1
      - serious
      - Entries 0 to 4 used, entry 2 freed while pruned packets arrive back to
@@ -149,7 +178,9 @@ Second review
        second candidate because the previous packet allocated gives 5 twice.
      - The choice is by index: the first candidate unless it equals the
        entry just taken, else the second.
-     - ``test=prune``, with frees below the candidates
+     - ``test=prune``, with frees below the candidates in the cycle before
+       two pool writes in a row
+     - ``s1_choice_by_alloc``
    * - S2
      - moderate
      - The credit source leaves its own reset a cycle before the block and
@@ -158,6 +189,7 @@ Second review
      - New outputs ``crd_ready`` and ``deq_ready`` from the core reset
        synchronizer; partners send nothing while they are low.
      - ``test=core_reset``, with an update in the first cycle allowed
+     - ``s2_ready_from_pin``
    * - S3
      - moderate
      - A fabric reset clears held request fields while the core half samples
@@ -167,6 +199,7 @@ Second review
        fabric half waits 16 cycles and then for the core half's busy and
        acknowledge to fall.
      - ``test=fab_reset``, during a table read
+     - ``s3_held_data_reset``; ``r3_no_wait`` also drops its wait
    * - S4
      - moderate
      - The master drives a write in the first cycle after ``fab_rst_n``
@@ -175,6 +208,7 @@ Second review
      - ``ahb_hreadyout`` is high while the pin is low and low from its rise
        until the slave leaves reset.
      - ``test=fab_reset``, with a write in the first cycle after the rise
+     - ``s4_hreadyout_in_reset``
    * - S5
      - moderate
      - The core reset view asserts asynchronously into running fabric logic,
@@ -182,3 +216,8 @@ Second review
      - Two more ``fab_clk`` flip-flops after the reset synchronizer before
        any fabric logic uses it.
      - ``test=short_reset``; signoff crossings
+     - none: with the two flip-flops taken out (``core_down`` straight from
+       the synchronizer) every bench run still passes, because a zero-delay
+       simulation samples the early assertion alike in every flip-flop; what
+       the fix prevents is metastability, and the crossings check needs a
+       synthesised netlist in the project
