@@ -1,32 +1,26 @@
-# Own checks of the hand-off views against the final layout
-#
-# view-checks runs the three checks on the views in VIEW_DIR and the final
-# results in FLOW_RESULTS; view-checks-bad runs each on a damaged copy made
-# by a small edit in tests/cases, and succeeds only if each check fails for
-# the reason that the edit gives it. To check views that exist elsewhere
-# without building them, override the paths and the dependency, e.g.
-#   make view-checks VIEW_DIR=/path/views FLOW_RESULTS=/path/results \
-#     CELL_LISTS=/path/cells VIEW_CHECK_NEEDS=
+# Hand-off view checks
 
 .PHONY: view-checks view-checks-bad
 
+# Set VIEW_CHECK_NEEDS empty to check views built elsewhere
 VIEW_CHECK_NEEDS ?= views
 VIEW_CHECK_THREADS := 2
 VIEW_CHECK_CORNERS := slow typical fast
 VIEW_CHECK_BUILD := $(FLOW_BUILD)/view_checks
 
-# One timing model check: $(1) corner, $(2) model, $(3) log name
+# Check timing model $(2) at corner $(1), log $(3)
 view_check_model = $(ORFS) NUM_CORES=$(VIEW_CHECK_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/check_timing_model.tcl \
 	RUN_LOG_NAME_STEM=$(3) VIEW_CORNER=$(1) MODEL_LIB=$(abspath $(2)) \
 	MODEL_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) MODEL_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef)
 
+# Check netlist $(1)
 view_check_netlist = NETLIST_V=$(1) NETLIST_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_APPROVED=$(CELL_LISTS)/approved.txt \
 	openroad -exit -no_init -no_splash -threads $(VIEW_CHECK_THREADS) scripts/check_netlist.tcl
 
-# Each check runs even when an earlier one fails
+# Run every check, even after a failure
 view-checks: $(VIEW_CHECK_NEEDS)
 	@status=0; \
-	echo "flow: view check, abstract against the final DEF and the pin order of doc/integration.rst"; \
+	echo "flow: view check, abstract against the final DEF and the pin order of the integration notes"; \
 	python3 scripts/check_abstract.py $(VIEW_DIR)/mca.lef $(FLOW_RESULTS)/6_final.def doc/integration.rst || status=1; \
 	for corner in $(VIEW_CHECK_CORNERS); do \
 		echo "flow: view check, timing model, $$corner corner"; \
@@ -37,8 +31,8 @@ view-checks: $(VIEW_CHECK_NEEDS)
 	if [ $$status -ne 0 ]; then echo "flow: FAIL: a view check failed"; else echo "flow: every view check passed"; fi; \
 	exit $$status
 
-# Run a check on a damaged copy: it must fail, and its log must give the reason.
-# $(1) name, $(2) command, $(3) the expected line
+# Run check $(1) as command $(2) on a damaged copy. The check must fail, with
+# line $(3) in its log as the reason that the damage gives it.
 view_check_bad = \
 	echo "flow: $(1) check on a damaged copy, must fail"; \
 	if $(2) > $(VIEW_CHECK_BUILD)/$(1)_bad.log 2>&1; then \

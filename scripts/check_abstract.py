@@ -1,27 +1,13 @@
 #!/usr/bin/env python3
-"""Abstract check: the LEF view against the final DEF and the integration notes.
+"""Abstract view check
 
-usage: check_abstract.py LEF DEF NOTES
-
-Every pin of the abstract must be a pin of the final DEF with the same
-direction, layer and shapes, and the other way round, and the abstract's
-SIZE must be the DEF's die. The signal pins must also sit on the edge, on
-the layer and in the order that the integration notes give.
-
-The expected order is read from the table in the section "Pin order" of
-the integration notes (doc/integration.rst), not from flow/pins.tcl: the
-notes are what the neighbours are given and build against, and the flow's
-pin script is only the implementation. A difference between the two then
-shows up here as a layout that does not follow the notes.
-
-The check stops with FAIL on a file it can't read and on any line of the
-LEF, of the DEF's pins or of the notes' table that it can't parse.
-"""
+usage: check_abstract.py LEF DEF NOTES"""
 
 import re
 import sys
 
 
+# Input that stops the check
 class Unreadable(Exception):
     pass
 
@@ -39,7 +25,7 @@ def read_lines(path):
 
 
 def microns(text, units, where):
-    """A LEF figure in microns as a whole number of database units"""
+    """Convert LEF microns to whole database units"""
     value = float(text) * units
     if abs(value - round(value)) > 1e-6:
         raise Unreadable(f"{where}: {text} is not on the {units} per micron grid")
@@ -47,13 +33,13 @@ def microns(text, units, where):
 
 
 def read_lef(path):
-    """{'size': (w, h), 'pins': {name: {'direction', 'use', 'shapes'}}}, in database units"""
+    """Read the macro size and the pins with their shapes, in database units"""
     units = None
     macro = None
     pins = {}
     pin = None
     layer = None
-    block = []  # open blocks: MACRO, PIN, PORT, OBS, UNITS
+    block = []  # open MACRO, PIN, PORT, OBS or UNITS
     for number, raw in enumerate(read_lines(path), 1):
         line = raw.strip()
         where = f"{path} line {number}"
@@ -131,7 +117,7 @@ def read_lef(path):
     return {"name": macro["name"], "size": macro["size"], "units": units, "pins": pins}
 
 
-# Placement of a shape relative to a pin's location, by DEF orientation
+# Rotate a pin shape by its DEF orientation
 TURNS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -141,7 +127,7 @@ TURNS = {
 
 
 def def_statements(path):
-    """The DEF's units, die and the statements of its PINS section, with line numbers"""
+    """Read the units, the die and the PINS statements with their line numbers"""
     units = die = None
     statements = []
     in_pins = False
@@ -192,7 +178,7 @@ def read_def(path):
             raise Unreadable(f"{where}: can't parse '{text[:60]}'")
         name = match.group(1)
         pin = {"direction": None, "use": None, "shapes": []}
-        ports = []  # [shapes relative to the location]
+        ports = []  # shapes of each PORT, relative to its placement
         for part in match.group(2).split("+")[1:]:
             words = part.split()
             if not words:
@@ -235,7 +221,7 @@ def bus_range(name, first, last, where):
 
 
 def order_names(cell, where):
-    """The pin names of one cell of the order column, in order"""
+    """List the pin names of one order cell"""
     pieces = re.findall(r"``([^`]+)``|(,)|\b(to)\b|(\S)", cell)
     stray = "".join(piece[3] for piece in pieces)
     if stray:
@@ -267,8 +253,10 @@ def order_names(cell, where):
     return names
 
 
+# Take the expected order from the integration notes, not from the flow's pin
+# script, because the notes are what the neighbouring blocks build against.
 def read_notes(path):
-    """{edge: (direction, [names])} and {edge: layer} from the section 'Pin order'"""
+    """Read the order and layer of each edge from the section Pin order"""
     lines = read_lines(path)
     starts = [i for i in range(len(lines) - 1)
               if lines[i].strip() == "Pin order" and re.fullmatch(r"-{3,}", lines[i + 1].strip())]
@@ -329,7 +317,7 @@ def read_notes(path):
 
 
 def edge_of(box, size):
-    """The edge that a pin shape touches, or None"""
+    """Find the single edge that a shape touches"""
     touches = [edge for edge, hit in (("west", box[0] == 0), ("east", box[2] == size[0]),
                                       ("south", box[1] == 0), ("north", box[3] == size[1])) if hit]
     return touches[0] if len(touches) == 1 else None
@@ -362,13 +350,13 @@ def main(argv):
         return 1
     units = lef["units"]
 
-    # Size against the die
+    # Compare the size with the die
     w, h = (v / units for v in lef["size"])
     say(f"SIZE {w:g} x {h:g} um, die {final['size'][0] / units:g} x {final['size'][1] / units:g} um")
     if lef["size"] != final["size"]:
         fail("the abstract's SIZE is not the final DEF's die")
 
-    # Pins, one for one, with the same shapes
+    # Match the pins and their shapes
     say(f"{len(lef['pins'])} pins in the abstract, {len(final['pins'])} in the DEF")
     for name in sorted(set(final["pins"]) - set(lef["pins"])):
         fail(f"{name}: a pin of the DEF, missing from the abstract")
@@ -384,7 +372,7 @@ def main(argv):
                                             for layer, box in sorted(shapes)[:2])
             fail(f"{name}: abstract shape {show(ours['shapes'])}, DEF shape {show(theirs['shapes'])}")
 
-    # Edge, layer and order of the signal pins against the notes
+    # Check edge, layer and order of the signal pins
     signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     placed = {}
     for name, pin in sorted(signals.items()):

@@ -1,20 +1,6 @@
-# Netlist view check: the hand-off netlist against the final database
-#
-# NETLIST_V (build/views/mca.v, a copy of 6_final.v), NETLIST_DB (6_final.odb)
-# and NETLIST_APPROVED (the approved cell list) come from the environment.
-#
-# The final netlist is written without the physical-only cells (ORFS's
-# find_physical_only_masters: fillers and decaps, which are CORE SPACER, and
-# the taps, CORE WELLTAP), while the database holds every instance; tie
-# cells and the SRAMs are in both. The
-# check counts the database's instances by master class, leaves the
-# physical-only ones out, and then needs the netlist to hold exactly the
-# rest: the same instance names with the same masters, and so the same
-# count. Every master of the netlist must be on the approved list.
-#
-# It stops with FAIL on an input it can't read and on a netlist statement
-# it can't parse.
+# Netlist view check
 
+# Report failures
 set failures 0
 proc fail {message} {
     global failures
@@ -26,12 +12,13 @@ proc stop {message} {
     exit 1
 }
 
+# Check the inputs
 foreach name {NETLIST_V NETLIST_DB NETLIST_APPROVED} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
     if {![file readable $::env($name)]} { stop "$::env($name) can't be read" }
 }
 
-# Approved list, one cell a line
+# Read the approved list
 puts "netlist: reading the approved list $::env(NETLIST_APPROVED)"
 set channel [open $::env(NETLIST_APPROVED)]
 set approved {}
@@ -45,8 +32,7 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 if {![dict size $approved]} { stop "$::env(NETLIST_APPROVED) is empty" }
 
-# Netlist: statements up to each ';'. One module, its port and net
-# declarations, assigns and cell instances; anything else stops the check.
+# Read the netlist statements of one flat module
 puts "netlist: reading $::env(NETLIST_V)"
 set channel [open $::env(NETLIST_V)]
 set text [read $channel]
@@ -62,7 +48,7 @@ foreach statement [split $text ";"] {
     set at [expr {$line + [regexp -all "\n" $lead]}]
     incr line [regexp -all "\n" $statement]
     set body [string trim $statement]
-    # endmodule carries no ';' and starts the next statement
+    # Strip endmodule, which has no ';' and so opens the next statement
     while {[regexp {^endmodule\s*(.*)$} $body -> rest]} {
         if {![llength $modules]} { stop "$::env(NETLIST_V) line $at: endmodule outside a module" }
         set open_module ""
@@ -87,11 +73,15 @@ foreach statement [split $text ";"] {
 if {[llength $modules] != 1} { stop "$::env(NETLIST_V) defines [llength $modules] modules ([join $modules {, }]); the check expects one flat module" }
 if {![dict size $netlist]} { stop "$::env(NETLIST_V) has no instances" }
 
-# Database instances by class
+# Count the database instances by class
 puts "netlist: reading $::env(NETLIST_DB)"
 set db [odb::dbDatabase_create]
 if {[catch {odb::read_db $db $::env(NETLIST_DB)} message]} { stop "$::env(NETLIST_DB) can't be read: $message" }
 set block [[$db getChip] getBlock]
+
+# Leave out the cells that the final netlist omits (ORFS's
+# find_physical_only_masters). Fillers and decaps are CORE_SPACER and taps
+# CORE_WELLTAP, while tie cells and the SRAMs are in both views.
 set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL CORE_FEEDTHROUGH ENDCAP* COVER* RING PAD_SPACER}
 proc physical_only {master} {
     global physical_types
@@ -112,7 +102,7 @@ foreach inst [$block getInsts] {
     if {[physical_only $master]} {
         dict incr classes "[$master getType] [regsub {_ASAP7.*$} [$master getName] {}]"
     } else {
-        # The database escapes some brackets in names that the netlist writes plainly
+        # Unescape brackets, as the netlist writes them plainly
         set name [string map {\\[ [ \\] ]} [$inst getName]]
         if {[dict exists $logical $name]} { stop "two database instances read as $name" }
         dict set logical $name [$master getName]
@@ -127,7 +117,7 @@ foreach key [lsort [dict keys $classes]] {
 }
 puts [format "netlist: %s: %d instances" [file tail $::env(NETLIST_V)] [dict size $netlist]]
 
-# Instance for instance
+# Compare instance by instance
 set missing {}
 set extra {}
 set changed {}
@@ -149,7 +139,7 @@ foreach {list text} [list $missing "in the database, missing from the netlist" $
     if {[llength $list]} { fail "[llength $list] instances $text: [join [lrange $list 0 2] {, }]" }
 }
 
-# Approved list
+# Check the masters against the approved list
 set off {}
 dict for {name master} $netlist {
     if {![dict exists $approved $master]} { dict lappend off $master $name }

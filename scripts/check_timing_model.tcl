@@ -1,49 +1,19 @@
-# Timing model check, one corner a session: a hand-off Liberty model against
-# the block's own timing on the final layout
-#
-# Run through ORFS (make view-checks), which gives the corner's library
-# variables. VIEW_CORNER, MODEL_LIB (build/views/mca_<corner>.lib), MODEL_ODB
-# (6_final.odb) and MODEL_SPEF (6_final.spef) come from the environment.
-#
-# 1. Every port of the block is a pin of the model and has an arc: an input
-#    a setup and a hold arc against a clock pin, an output a clock-to-output
-#    arc. The exceptions, each with its reason: the clock pins, which carry
-#    the tree's insertion delay (min/max_clock_tree_path); the asynchronous
-#    resets, which have setup (recovery) arcs only, since the constraints
-#    drop hold from them; and inputs with no load in the block, which can
-#    have no arc (the database shows their nets reach no cell).
-# 2. Four arcs against OpenSTA on the final layout with its SPEF and this
-#    corner's libraries alone: in_desc and pool_req_valid setup, out_valid
-#    and ahb_hreadyout clock to output, bit by bit and edge by edge.
-#
-# The session reads the constraints as flow/views.tcl does for the model:
-# clock tree built, no port drivers (MCA_VIEW), source latency 0. OpenSTA's
-# write_timing_model sets the port delays, loads and derates aside, so the
-# block's figures here are taken without the derates and the uncertainty.
-# The model's setup arc is then the block's internal path: data delay from
-# the pin (no input delay, ideal input edge) minus the capturing register's
-# clock latency plus its library setup time, so the clock tree is inside the
-# arc. It is found as period - slack - launch time on the path from the pin
-# with the constraints' own input delay. The clock-to-output arc is the
-# latest arrival at the pin from a register clock pin, clock latency
-# included, read from the model's load table at the port load of the
-# constraints (5 fF).
-#
-# Tolerance: 3% of the block's figure, at least 5 ps. The model is the same
-# timer's figure on the same layout, so it can differ only by its own
-# approximations: the linear load interpolation and, on the
-# clock-to-output arcs, the load, which the model adds on top of the
-# output net's extracted capacitance while OpenSTA on the block takes the
-# constraints' 5 fF only beyond that capacitance (1.8% on out_valid at the
-# slow corner). 3% is below the 5% derate that the block's own timing
-# carries and far below the 20 to 40% between corners, so a model of the
-# wrong corner or of another layout fails.
+# Timing model view check
 
+# Allow 3%, at least 5 ps. The model comes from the same timer on the same
+# layout and differs only by its linear load interpolation and, on clock to
+# output, by adding the port load on top of the extracted net (1.8% on
+# out_valid at the slow corner). The margin stays below the block's 5% derate,
+# and a model of the wrong corner (20 to 40% apart) or layout still fails.
 set tolerance_share 0.03
 set tolerance_floor 5.0
+# The asynchronous resets have recovery arcs only, because the constraints
+# drop hold from them
 set resets {core_rst_n fab_rst_n}
+# Compare these arcs with the block
 set figures {in_desc setup pool_req_valid setup out_valid clock_to_output ahb_hreadyout clock_to_output}
 
+# Report failures
 set failures 0
 proc fail {message} {
     global failures
@@ -55,6 +25,7 @@ proc stop {message} {
     exit 1
 }
 
+# Check the inputs
 foreach name {VIEW_CORNER MODEL_LIB MODEL_ODB MODEL_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
@@ -64,8 +35,7 @@ foreach name {MODEL_LIB MODEL_ODB MODEL_SPEF} {
     if {![file readable $::env($name)]} { stop "$::env($name) can't be read" }
 }
 
-# Read the model: every line must be a group, an attribute or a closing brace.
-# pins: {pin {direction d clock 0|1 arcs {{related type {rise values fall values index_1 axis}} ...}}}
+# Parse the model into pins with their direction, clock flag and arcs
 puts "timing_model: $corner corner, reading [file tail $::env(MODEL_LIB)]"
 set channel [open $::env(MODEL_LIB)]
 set lines [split [read $channel] "\n"]
@@ -126,19 +96,23 @@ if {[llength $loose]} {
 }
 puts "timing_model: [dict size $pins] pins, [tcl::mathop::+ {*}[lmap p [dict values $pins] { llength [dict get $p arcs] }]] arcs"
 
-# The block at this corner alone
+# Load the block with this corner's libraries alone. ORFS sets the library
+# variables, so the check runs through its run target.
 set lib_variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
 foreach lib $::env($lib_variable) { read_liberty $lib }
 read_db $::env(MODEL_ODB)
 puts "timing_model: reading [file tail $::env(MODEL_SPEF)]"
 read_spef $::env(MODEL_SPEF)
+
+# Read the constraints as flow/views.tcl does for the model (built clock
+# tree, no port drivers, scan_en tied to 0, no source latency)
 set ::clock_tree_built 1
 set ::env(MCA_VIEW) 1
 unset -nocomplain ::env(MCA_SCAN_FREE)
 source $::env(MCA_SDC)
 set_clock_latency -source 0 [all_clocks]
 
-# Arc coverage against the database's ports
+# Check the arcs of every port
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -200,7 +174,7 @@ if {[llength $supplies]} {
 puts "timing_model: $covered of $ports ports have their arcs or a reason"
 dict for {reason names} $explained { puts "timing_model:   $reason: [join $names {, }]" }
 
-# Model values: constraint arcs are scalars; delay arcs are read at the port load
+# Read a model value, interpolating delay tables at the port load
 proc model_value {pin types rf load} {
     global pins
     set best ""
@@ -221,13 +195,16 @@ proc model_value {pin types rf load} {
     }
     return $best
 }
+
+# List the bits of a port or bus
 proc bits {name} {
     set found [get_ports -quiet $name]
     if {![llength $found]} { set found [get_ports -quiet "$name\[*\]"] }
     return [lmap port $found { get_full_name $port }]
 }
 
-# The block's figures, as the model defines them
+# Time the block without derates and uncertainty, which write_timing_model
+# sets aside too
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 set sta_crpr_enabled 0
@@ -246,10 +223,12 @@ dict for {bus kind} $figures {
                     if {![$end is_check]} continue
                     set launch [get_property [lindex [get_property $end points] 0] arrival]
                     set period [get_property [get_property $end endpoint_clock] period]
+                    # Remove the input delay, keeping the capture clock latency and setup
                     set value [expr {$period - [get_property $end slack] - $launch}]
                     if {$block_value eq "" || $value > $block_value} { set block_value $value }
                 }
             } else {
+                # Read the table at the port load of the constraints (5 fF)
                 set load [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e15}]
                 set model [model_value $port {rising_edge falling_edge} $rf $load]
                 set block_value ""

@@ -1,5 +1,6 @@
-# Damaged timing model for the timing model check: the clock-to-output arc
-# of in_ready, its only timing group, is left out
+# Timing model without the in_ready arc
+
+# Skip the only timing group of in_ready, its clock-to-output arc
 /^    pin\("in_ready"\) \{$/ { inside = 1 }
 inside && /^      timing\(\) \{$/ { skipping = 1; depth = 0 }
 skipping {
