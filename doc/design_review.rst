@@ -5,10 +5,12 @@ The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it. The first review found R1 to R15. A
 second review of the plan and the requirements found S1 to S5. Each row
 gives the failing case, its severity, the fix that is now in the plan and
-the interface, the test or run that covers it, and the ``[[fault]]`` of
-``signoff/mca.toml`` that undoes the fix and must be caught by that test
-(``signoff run signoff/mca.toml --only faults``), or why there is none.
-Bench runs are named by their plusargs (``test=NAME``).
+the interface, and the test or run that covers it. The fault column names
+the ``[[fault]]`` of the sign-off configuration that undoes the fix, or gives
+the reason why the finding has none. The covering test must fail with every
+fault planted, which you can confirm with
+``signoff run signoff/mca.toml --only faults``. Bench runs are named by their
+plusargs (``test=NAME``).
 
 First review
 ------------
@@ -40,8 +42,9 @@ First review
      - ``core_rst_n`` resets the whole core domain and its link partners
        with it, as the integration notes require.
      - ``test=core_reset``, which resets the link models with the block
-     - ``r2_partners_not_reset``: the fix is a rule of integration, so the
-       fault stops the bench resetting its link partners with the block
+     - ``r2_partners_not_reset``, in the bench, because the fix is a rule
+       of integration. The bench no longer resets its link partners with the
+       block.
    * - R3
      - serious
      - After a fabric reset during an access, the next access is completed
@@ -50,10 +53,10 @@ First review
      - After its reset, the fabric half raises no request until the core
        half's synchronized acknowledge is low (extended by S3).
      - ``test=fab_reset``
-     - ``r3_no_wait``, which also drops the S3 wait: with the 16-cycle hold
-       of S3 in place, dropping the acknowledge wait alone changes nothing at
-       the interface at the stated clocks, since the core half ends any
-       access well within the hold
+     - ``r3_no_wait``, which drops the S3 wait as well. With the 16-cycle
+       hold of S3 in place, the acknowledge wait alone changes nothing at the
+       interface at the stated clocks, because the core half ends any access
+       well within the hold.
    * - R4
      - serious
      - S5 needed the return decode, a fan-out of 64 over about 170 um, the
@@ -64,11 +67,11 @@ First review
        bit of *p* - 2; updates registered a second time beside each slice
        group.
      - placed timing at SS, worst S5 and S6 paths in the runs record
-     - none: its fix is a timing property, judged only by placed or routed
-       timing at SS (``flow/stage_paths.tcl`` reports and does not fail; the
-       slack check needs the routed layout), and a fault would need the flow
-       rebuilt on a copy, hours long; the function is unchanged, so no bench
-       run can catch it
+     - none. The fix is a timing property and leaves the function
+       unchanged, so no bench run can catch it. Only placed or routed timing
+       at SS judges it. ``flow/stage_paths.tcl`` reports without failing, the
+       slack check needs the routed layout, and rebuilding the flow on a copy
+       takes hours.
    * - R5
      - moderate
      - A 12-entry output queue with ``in_ready`` computed without this
@@ -77,14 +80,14 @@ First review
      - Queue of latency plus two entries; ``in_ready`` from next-cycle
        counts.
      - ``test=backpressure``; ``FIGURE mpps`` of ``test=workload``
-     - none planted; moderate
+     - none planted (moderate)
    * - R6
      - moderate
      - A spare cycle used to split the S6 popcount puts a stage inside the
        loop, so one descriptor is accepted every two cycles.
      - Spare cycles only outside S5 to S7.
      - ``FIGURE mpps`` and ``FIGURE latency_cycles`` of ``test=workload``
-     - none planted; moderate, a throughput figure
+     - none planted (moderate, a throughput figure)
    * - R7
      - moderate
      - With writes first on the single-port pool a read could wait 127
@@ -93,7 +96,7 @@ First review
      - Variable, in-order response latency; ``in_ready`` reserves a pool
        entry for every descriptor in flight; the sustained limit is stated.
      - ``test=poolfull``, every packet pruned with a slow reader
-     - none planted; moderate
+     - none planted (moderate)
    * - R8
      - moderate
      - A core reset pulse shorter than a ``fab_clk`` period was missed by a
@@ -101,7 +104,7 @@ First review
      - The fabric domain sees the core reset through a reset synchronizer
        that asserts at once.
      - ``test=short_reset``
-     - none planted; moderate
+     - none planted (moderate)
    * - R9
      - moderate
      - Registers behind clock gates whose enables are 0 during reset get no
@@ -109,15 +112,16 @@ First review
      - The synchronized reset is part of every such gate's enable.
      - ``tests/xreset.sh``, a four-state Icarus run of the reset with a
        strict clock-gate model
-     - none planted; ``tests/xreset.sh --bad`` applies
-       ``tests/cases/xreset_bad.patch``, its own bad input
+     - none planted, as ``tests/xreset.sh --bad`` applies its own bad
+       input, ``tests/cases/xreset_bad.patch``
    * - R10
      - moderate
      - Ready and valid outputs forced low from the raw reset pin break the
        rule that the raw pin reaches only synchronizers.
      - They are forced low from the reset synchronizer's output.
      - signoff crossings; ``test=core_reset``
-     - none planted; crossings need a synthesised netlist in the project
+     - none planted, because the crossings check needs a synthesised
+       netlist in the project
    * - R11
      - moderate
      - ``NUM_DEST`` set from a count before tree and hold buffers misses the
@@ -125,7 +129,7 @@ First review
      - The rule is on placed cells in the final layout, with the buffer
        share measured at the first placement.
      - cell counts at synthesis and placement in the runs record
-     - none: a cell-count rule of the flow
+     - none, as this is a cell-count rule of the flow
    * - R12
      - moderate
      - Four north banks abutted from the west edge opened a bank channel
@@ -133,29 +137,29 @@ First review
      - The north row leaves the keep-out's column free, two banks on each
        side.
      - the floorplan check; congestion at global route
-     - none: the floorplan check needs a placed layout;
-       ``tests/cases/floorplan_damage.tcl`` is its bad input
+     - none, because the floorplan check needs a placed layout. Its bad
+       input is ``tests/cases/floorplan_damage.tcl``.
    * - R13
      - minor
      - Credit 65535 plus a return was compared as 65735 while the counter
        saturates, admitting a packet the counter can't pay for.
      - Checks use the saturated value.
      - ``test=extremes``
-     - none planted; minor
+     - none planted (minor)
    * - R14
      - minor
      - ``k + F`` wrapped in 16 bits and ``L - k`` in 14 bits, passing every
        destination.
      - 18-bit sums, signed ``L - k``.
      - ``test=extremes``
-     - none planted; minor
+     - none planted (minor)
    * - R15
      - minor
      - In functional mode ``scan_out`` is an unconstrained endpoint, so the
        placement check fails.
      - ``scan_out`` is gated by ``scan_en``, held 0 in functional mode.
      - ``signoff run --early`` in CI
-     - none: the early run needs a placed layout
+     - none, because the early run needs a placed layout
 
 Second review
 -------------
@@ -199,7 +203,7 @@ Second review
        fabric half waits 16 cycles and then for the core half's busy and
        acknowledge to fall.
      - ``test=fab_reset``, during a table read
-     - ``s3_held_data_reset``; ``r3_no_wait`` also drops its wait
+     - ``s3_held_data_reset``, and ``r3_no_wait`` also drops its wait
    * - S4
      - moderate
      - The master drives a write in the first cycle after ``fab_rst_n``
@@ -216,8 +220,8 @@ Second review
      - Two more ``fab_clk`` flip-flops after the reset synchronizer before
        any fabric logic uses it.
      - ``test=short_reset``; signoff crossings
-     - none: with the two flip-flops taken out (``core_down`` straight from
-       the synchronizer) every bench run still passes, because a zero-delay
-       simulation samples the early assertion alike in every flip-flop; what
-       the fix prevents is metastability, and the crossings check needs a
-       synthesised netlist in the project
+     - none. The fix prevents metastability, which a zero-delay simulation
+       can't show. With the two flip-flops taken out (``core_down`` straight
+       from the synchronizer) every bench run still passes, because the early
+       assertion is sampled alike in every flip-flop. The crossings check
+       needs a synthesised netlist in the project.

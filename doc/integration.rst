@@ -193,9 +193,9 @@ Views
 -----
 
 ``make views`` writes the views of the finished layout to ``build/views``.
-They are build output and are not committed; ``make views`` makes them again
-from the final results, and ``make view-checks`` then checks them against
-the final layout.
+They are build output and are not committed. You can make them again from
+the final results with ``make views`` and then check them against the final
+layout with ``make view-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -206,54 +206,58 @@ the final layout.
      - chip team uses it for
      - checked
    * - ``mca.gds``
-     - final stage (``6_final.gds``), copied by ``make views``; no corner
-     - the chip's layout merge
-     - sign-off reads it as ``6_final.gds``; no view check. The SRAM cells
-       are empty abstracts.
+     - final stage (``6_final.gds``), copied by ``make views``, no corner
+     - layout merge of the chip
+     - Sign-off reads it as ``6_final.gds``, and there is no view check. The
+       SRAM cells are empty abstracts.
    * - ``mca.lef``
-     - ``make views``, typical session (``write_abstract_lef``); no corner
+     - ``make views`` in the typical session (``write_abstract_lef``), no
+       corner
      - floorplan, placement and routing of the chip
-     - ``scripts/check_abstract.py``: every pin is a pin of ``6_final.def``
-       with its direction, layer and shape, the signal pins follow the edges,
-       layers and order of the table in "Pin order" above, and the size is
-       the die. The obstructions are not checked; they cover the whole block
-       on M1 to M9.
+     - ``scripts/check_abstract.py`` compares every pin with ``6_final.def``
+       in direction, layer and shape, checks that the signal pins follow the
+       edges, layers and order given in Pin order above, and compares the
+       size with the die. The obstructions are not checked, because they
+       cover the whole block on M1 to M9.
    * - ``mca.v``
-     - final stage (``6_final.v``), copied by ``make views``; no corner
-     - the chip's netlist, for simulation, equivalence and timing
-     - ``scripts/check_netlist.tcl``: the same instances with the same
-       masters as ``6_final.odb`` without its fillers, decaps and taps, and
-       every master on the approved cell list. Not its function.
+     - final stage (``6_final.v``), copied by ``make views``, no corner
+     - chip netlist for simulation, equivalence and timing
+     - ``scripts/check_netlist.tcl`` requires the same instances with the
+       same masters as ``6_final.odb`` without its fillers, decaps and taps,
+       and every master on the approved cell list. The function is not
+       checked.
    * - ``mca.spef``
-     - ``make views``, typical session (``extract_parasitics``); the
+     - ``make views`` in the typical session (``extract_parasitics``), at the
        platform's one extraction corner
-     - the chip's flat timing through the block
-     - no view check; the timing model check reads ``6_final.spef``, which
-       differs from it only in its date line
+     - flat timing of the chip through the block
+     - No view check. The timing model check reads ``6_final.spef``, which
+       differs from it only in its date line.
    * - ``mca_slow.lib``, ``mca_typical.lib``, ``mca_fast.lib``
-     - ``make views``, one session a corner (``write_timing_model``)
-     - the chip's timing with the block as one cell
-     - ``scripts/check_timing_model.tcl``, each corner in a session of its
-       own: every port has its arcs, and the setup of ``in_desc`` and
-       ``pool_req_valid`` and the clock to output of ``out_valid`` and
-       ``ahb_hreadyout`` are within 3% (at least 5 ps) of the block's own
-       timing on the final layout. Not the other ports' values, the hold
-       arcs' values or the combinational arcs.
+     - ``make views``, one session for each corner (``write_timing_model``)
+     - chip timing with the block as one cell
+     - ``scripts/check_timing_model.tcl`` runs each corner in a session of
+       its own. It checks that every port has its arcs, and that the setup
+       of ``in_desc`` and ``pool_req_valid`` and the clock to output of
+       ``out_valid`` and ``ahb_hreadyout`` are within 3% (at least 5 ps) of
+       the block's own timing on the final layout. The values of the other
+       ports, of the hold arcs and of the combinational arcs are not checked.
    * - ``mca_func.sdc``, ``mca_shift.sdc``
-     - ``make views``, typical session for each mode
-     - the block's budgets in the chip's constraints
-     - no view check
+     - ``make views`` in the typical session, one for each mode
+     - block budgets in the chip constraints
+     - No view check.
 
 Each timing model is written in an OpenROAD session that has only its own
-corner loaded, because with several corners loaded the fast model takes the
-slow clock-to-output delays and hides hold misses at the chip level. The
+corner loaded. With several corners loaded, the fast model would take the
+slow clock-to-output delays and hide hold misses at the chip level. The
 models are written without the port drivers of the block's constraints,
 which would otherwise be counted into every arc, and without its derates.
-The block's own clock latency is inside each model's arcs, so the chip's
-tree treats the clock pin as one sink: a setup arc is the data delay from
+
+The block's own clock latency is inside each model's arcs, so your clock
+tree treats the clock pin as one sink. A setup arc is the data delay from
 the pin less the capturing register's clock latency, plus its setup time.
 Into 5 fF, ``out_valid`` falls 723 ps after the clock pin at the slow corner
-and 444 ps after it at the fast one, the later of its two edges (views of
+and 444 ps after it at the fast corner, the later of its two edges (views of
 runs clean_92fd79d and clean_708df7c, which are equal). The clock-to-output
-arcs are 5 to 13 ps later than the block's own timing into 5 fF, and each
-has one table, the latest path, for both the chip's setup and hold checks.
+arcs are 5 to 13 ps later than the block's own timing into 5 fF. Each of
+them has a single table, taken from the latest path, which serves both the
+setup and the hold checks of the chip.

@@ -87,11 +87,11 @@ from = ["u_bridge.br_rdata", "u_bridge.br_err"]
 to = ["u_ahb.rdata_q", "u_ahb.ahb_hresp", "u_ahb.rdvalid_q", "u_ahb.ready_q"]
 reason = "read data and error held by the core half while its acknowledge is high, taken by the AHB slave on the synchronized acknowledge"
 
-# Faults of the review's findings (doc/design_review.rst, column fault), each
-# undoing that finding's fix; the bench run that the review names must fail.
-# R4 (a timing property) and S5 (a metastability margin) have none, and the
-# own checks of the layout (scan shift, floorplan, cell audit) have none here:
-# each needs a built layout, which a copy has only after the flow's hours.
+# Design review faults
+# Each patch undoes the fix of one finding, and the bench run that the review
+# names must then fail. The review's fault column says why the other findings
+# have none. The own checks of the layout (scan shift, floorplan, cell audit)
+# have none either, because a copy has a built layout only after hours of flow.
 [[fault]]
 patch = "tests/faults/r1_single_candidate.patch"
 fails = "bench:run/test=prune"

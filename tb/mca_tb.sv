@@ -1479,10 +1479,10 @@ module mca_tb;
     reader_hold = 0;
     wait_idle();
 
-    // The single pool port serves writes first, so a read waits for a cycle
-    // with no write. Pairs of pruned packets between single admitted ones
-    // leave such a cycle before every pair: each read frees an entry below
-    // every free one in the cycle before two writes in a row.
+    // Free held entries below the candidates in the cycle before two pool
+    // writes in a row (design review finding S1). The pool port serves writes
+    // first, so a read waits for a cycle without one, and two pruned packets
+    // to each admitted one leave such a cycle before every pair.
     note("pruned pairs between admitted packets, held entries below the free ones read in the gaps");
     for (int d = 0; d < 16; d++) grant(d, 2000);
     wait_returns();
@@ -1491,12 +1491,15 @@ module mca_tb;
       int admitted_before;
       pruned_before = model.stat_pruned;
       admitted_before = model.stat_admitted;
+      // Hold five entries
       reader_hold = 1;
       for (int i = 0; i < 5; i++) send(make_desc(300 + i, 64, i));
       wait_out_drained();
       held.delete();
       for (int e = 0; e < 128; e++) if (model.pool_held[e]) held.push_back(e);
       if (held.size() != 5) fail($sformatf("bench: %0d entries held, expected 5", held.size()));
+
+      // Send pruned pairs between admitted packets and read the held entries
       for (int i = 0; i < 72; i++) send(make_desc(((i % 3 == 2) ? 320 : 300) + urange(0, 7), 64, urange(0, 7)));
       tick(14);
       for (int r = 0; r < 5; r++) begin

@@ -70,7 +70,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 |---|---|
 | `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`) and the wire ECO on a malformed edit list (`make wire-eco-bad`), both of which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
-| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` of `signoff/mca.toml` (patches in `tests/faults/`, each undoing the fix of a review finding) in a copy and requires the bench run that the review table names to fail; about 6.5 minutes at `-j 2`. Not part of `make function` or CI |
+| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` undoes the fix of one review finding. It takes about 6.5 minutes at `-j 2` and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
@@ -162,16 +162,17 @@ clean_708df7c (24 minutes for commit `92fd79d` on a newly set-up machine,
   S6 at +30.4 ps and the slice counters at +24.7 ps, in the flow's
   constraints. The findings R1 to R3 have bench runs that pass
   (`test=prune`, `test=core_reset`, `test=fab_reset`).
-- Faults (`signoff run --only faults`): each review finding's fault is
-  listed in the review table's fault column. Two have no fault that any
-  check here catches. S5: with `core_down` taken straight from the reset
-  synchronizer every bench run passes, since a zero-delay simulation sees
-  the early assertion alike in every flip-flop. R3: dropping only the wait
-  for the acknowledge, with S3's 16-cycle hold kept, passes `test=fab_reset`,
-  because the core half ends any access well within the hold; the fault
-  `r3_no_wait` drops S3's wait too and is caught by the hold's timing check.
-  R4 is a timing property, and the scan shift, floorplan and cell audit
-  checks need a built layout, so none of them has a fault.
+- Faults (`signoff run --only faults`): the fault column of the design
+  review names the fault of each finding. Two findings have no fault that a
+  check here catches. With `core_down` taken straight from the reset
+  synchronizer (S5), every bench run passes, because a zero-delay simulation
+  sees the early assertion alike in every flip-flop. Dropping only the wait
+  for the acknowledge (R3) passes `test=fab_reset` while S3's 16-cycle hold
+  is kept, because the core half ends any access well within the hold. The
+  fault `r3_no_wait` therefore drops S3's wait too, and the check of the
+  hold's timing catches it. R4 is a timing property, and the scan shift,
+  floorplan and cell audit checks need a built layout, so none of them has a
+  fault.
 - One mutant survives: `u_table.s1_read_q` stuck at 1 (run full_60325d1).
   A formal check of the table unit (`make mutant-proof`, files in
   `tests/formal/`) shows why no bench test kills it. At the unit's own
