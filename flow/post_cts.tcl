@@ -172,6 +172,8 @@ proc gate_offsets {} {
     }
     return [dict map {name values} $offsets { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 }
+# Pad and trim the gates, up to three passes. One BUFx12 stage is taken as
+# 22 ps, what each fab_clk delay stage adds at the slow corner.
 set gate_window 20.0
 set gate_stage 22.0
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -188,6 +190,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set gate [$block findInst $name]
         set clock_pin [$gate findITerm CLK]
         set stages [expr {min(3, max(1, int(round(abs($offset) / $gate_stage))))}]
+
+        # Delay an early gate
         if {$offset < 0} {
             set box [$gate getBBox]
             for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -206,6 +210,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             incr delayed
             continue
         }
+
+        # Shorten a late gate's own chain
         set chain [private_delay_buffers $gate]
         if {[llength $chain] == 0} {
             lappend left [list $name $offset]
@@ -230,6 +236,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             [llength $left] $name $offset]
     }
     if {$delayed + $removed == 0} break
+
+    # Legalize and measure again
     global_connect
     detailed_placement
     estimate_parasitics -placement
@@ -307,7 +315,8 @@ estimate_parasitics -placement
 # SRAM clock pins lay from 320 to 467 ps in run clean_708df7c against a mean of
 # 405 ps, since a leaf ahead of a clock gate is early and one behind the
 # tree's delay chain is late. The stage through the SRAM's buffer is taken from
-# its present leaf, so a second pass corrects for the longer wire.
+# its present leaf and held for every candidate, though it grows with the wire
+# to the leaf, so a second pass measures again.
 proc slow_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -324,6 +333,8 @@ set sram_reach [expr {60 * $dbu}]
 for {set pass 1} {$pass <= 2} {incr pass} {
     set target [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
     set moves {}
+
+    # Choose each SRAM's leaf
     foreach entry $::mca_sram_clocks {
         lassign $entry name port
         set clock_pin [[$block findInst $name] findITerm clk]
@@ -348,6 +359,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         if {$best ne $current} { lappend moves [list $name $input $best $best_error] }
     }
+
+    # Move the buffer inputs
     foreach move $moves {
         lassign $move name input net error
         $input disconnect
@@ -359,6 +372,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Report the SRAM clock range
 set target [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
 set sram_arrivals [lmap entry $::mca_sram_clocks { slow_arrival [[$block findInst [lindex $entry 0]] findITerm clk] }]
 utl::info FLW 947 [format "Clock tree: SRAM clock pins from %.1f to %.1f ps at the slow corner, register mean %.1f ps." \
