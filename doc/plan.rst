@@ -225,7 +225,10 @@ traces every flip-flop and latch to a clock gate or to a clock port, and
 fails on any other free-running register of three bits or more.
 
 The clock tree is built by the flow's tree builder from ``BUFx12`` cells,
-with clock wires estimated on M5, where they are routed. Before it is built,
+with clock wires estimated on M5, where they are routed. The builder treats
+the clock gates as macro sinks and clusters them within 40 um instead of its
+own 84 um, because the long top-tree nets near the keep-out are the ones that
+routing slows down. Before it is built,
 each clock gate is placed at the centroid of the flip-flops it clocks.
 Placement pulls a gate toward its enable logic instead, which left the input
 stage's gate 123 um from its registers in a trial, with a 434 ps slew on its
