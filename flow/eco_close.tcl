@@ -175,8 +175,65 @@ foreach name $slew_pins {
         [get_full_name $cell] [get_property $cell ref_name]]
 }
 
+# Clock buffers in front of a register's clock pin, nearest first, up to
+# the first clock gate
+proc clock_buffers {register depth} {
+    set pin ""
+    foreach candidate [get_pins -of_objects $register -filter "direction == input"] {
+        if {[get_property $candidate is_clock]} { set pin $candidate }
+    }
+    set buffers {}
+    while {$pin ne "" && [llength $buffers] < $depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} break
+        lappend buffers $cell
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $buffers
+}
+
+# Shift the clock at the ends of a path whose data cells have no faster
+# threshold left: the launching register's buffers one step faster, the
+# capturing register's one step slower, nearest first. A swap is kept only
+# if the path gains while the design's worst setup slack does not fall and
+# its worst hold slack stays at the aim. In run clean_3172969 the S4 table
+# registers were clocked 98 ps after the S5 registers that capture them,
+# and the last setup miss was on an all-SLVT path between the two. Path
+# objects go stale at every timing update, so the path is found again and
+# read before the slacks are.
+proc shift_clock {target} {
+    global hold_target
+    set path_end [lindex [find_timing_paths -path_delay max -to $target] 0]
+    set slack [get_property $path_end slack]
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set moves {}
+    if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+        foreach cell [clock_buffers [get_cells -of_objects $start] 2] { lappend moves [list $cell faster] }
+    }
+    foreach cell [clock_buffers [get_cells -of_objects $end] 2] { lappend moves [list $cell slower] }
+    set worst_setup [worst_slack -max]
+    set worst_hold [worst_slack -min]
+    foreach move $moves {
+        lassign $move cell direction
+        set master [expr {$direction eq "faster" ? [swap_faster $cell] : [swap_slower $cell]}]
+        if {$master eq ""} continue
+        set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
+        if {$new_slack <= $slack || [worst_slack -max] < $worst_setup || [worst_slack -min] < min($worst_hold, $hold_target)} {
+            swap_back $cell $master
+            continue
+        }
+        keep $cell $master
+        return 1
+    }
+    return 0
+}
+
 # Mend the last setup misses, the largest cell delay of each path first,
-# keeping a swap only while it gains and leaves the cell's hold slack
+# keeping a swap only while it gains and leaves the cell's hold slack. Where
+# no data cell gains, the clock of the path's ends is shifted.
 if {$corners ne "typical"} {
     set setup_ends [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
         get_full_name [get_property $path_end endpoint]
@@ -216,6 +273,9 @@ if {$corners ne "typical"} {
                 keep $cell $master
                 set swapped 1
                 break
+            }
+            if {!$swapped} {
+                set swapped [shift_clock $target]
             }
             if {!$swapped} break
         }
