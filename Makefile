@@ -80,13 +80,14 @@ own-checks: audit-final
 
 # Whole sign-off run of the finished layout, figures recorded in runs/signoff.csv,
 # then the own checks, the hand-off views with their checks and the layout
-# picture. Each runs even when an earlier one fails.
+# picture. Each runs even when an earlier one fails. The view checks take the
+# views just written instead of writing them again.
 signoff: final bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory view-checks || status=1; \
-	$(MAKE) --no-print-directory view-checks-bad || status=1; \
+	$(MAKE) --no-print-directory view-checks VIEW_CHECK_NEEDS= || status=1; \
+	$(MAKE) --no-print-directory view-checks-bad VIEW_CHECK_NEEDS= || status=1; \
 	$(MAKE) --no-print-directory picture-final || status=1; \
 	exit $$status

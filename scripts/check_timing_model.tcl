@@ -10,6 +10,9 @@ set tolerance_floor 5.0
 # The asynchronous resets have recovery arcs only, because the constraints
 # drop hold from them
 set resets {core_rst_n fab_rst_n}
+# The functional constraints tie scan_en to 0, so scan_in reaches no timed
+# path and scan_out stays at 0. Shift mode is handed over as constraints alone.
+set scan_ports {^scan_(en|in|out)(\[|$)}
 # Compare these arcs with the block
 set figures {in_desc setup pool_req_valid setup out_valid clock_to_output ahb_hreadyout clock_to_output}
 
@@ -146,6 +149,8 @@ foreach bterm [$block getBTerms] {
         dict lappend explained "clock pin, the tree's insertion delay" $name
     } elseif {[dict get $pin clock]} {
         fail "$name: a clock pin of the model, no clock of the constraints"
+    } elseif {[regexp $scan_ports $name]} {
+        dict lappend explained "scan port, constant or unused in functional mode" $name
     } elseif {$direction eq "output"} {
         if {!$edge} { fail "$name: output with no clock-to-output arc"; continue }
     } elseif {![llength [[$bterm getNet] getITerms]] && ![llength [dict get $pin arcs]]} {
