@@ -114,57 +114,56 @@ the mean.
    * - ``core_clk``
      - slow
      - 6,693
-     - 344.2
-     - 404.6
-     - 519.8
-     - 175.6
-     - 320.1 to 466.6
+     - 378.9
+     - 436.2
+     - 494.6
+     - 115.7
+     - 361.0 to 506.3
    * - ``core_clk``
      - typical
      - 6,693
-     - 259.9
-     - 303.7
-     - 406.8
-     - 146.9
-     - 241.3 to 346.5
+     - 285.5
+     - 327.6
+     - 370.4
+     - 84.9
+     - 273.0 to 375.5
    * - ``core_clk``
      - fast
      - 6,693
-     - 210.8
-     - 246.4
-     - 341.4
-     - 130.5
-     - 195.7 to 282.3
+     - 232.0
+     - 265.5
+     - 299.0
+     - 67.0
+     - 222.1 to 301.8
    * - ``fab_clk``
      - slow
      - 115
-     - 391.4
-     - 402.8
-     - 407.1
-     - 15.7
+     - 412.7
+     - 425.2
+     - 429.8
+     - 17.1
      -
    * - ``fab_clk``
      - typical
      - 115
-     - 291.5
-     - 298.1
-     - 301.1
-     - 9.6
+     - 307.1
+     - 314.7
+     - 318.2
+     - 11.0
      -
    * - ``fab_clk``
      - fast
      - 115
-     - 235.2
-     - 239.2
-     - 241.5
-     - 6.3
+     - 247.7
+     - 252.5
+     - 255.5
+     - 7.8
      -
 
 The registers on port paths (358 on ``core_clk``, 85 on ``fab_clk``) are
-clocked within 12.7 ps of their clock's mean at the slow corner, 8.8 ps at
-the typical and 7.5 ps at the fast corner. The port budgets above are
-counted from that mean (figures of the final layout of run clean_708df7c,
-equal to those of clean_92fd79d).
+clocked within 24.3 ps of their clock's mean at the slow corner, 19.0 ps at
+the typical and 17.4 ps at the fast corner. The port budgets above are
+counted from that mean (figures of the final layout of run clean_3172969).
 
 Power
 -----
@@ -255,9 +254,11 @@ which would otherwise be counted into every arc, and without its derates.
 The block's own clock latency is inside each model's arcs, so your clock
 tree treats the clock pin as one sink. A setup arc is the data delay from
 the pin less the capturing register's clock latency, plus its setup time.
-Into 5 fF, ``out_valid`` falls 723 ps after the clock pin at the slow corner
-and 444 ps after it at the fast corner, the later of its two edges (views of
-runs clean_92fd79d and clean_708df7c, which are equal). The clock-to-output
-arcs are 5 to 13 ps later than the block's own timing into 5 fF. Each of
+Into 5 fF, ``out_valid`` rises 755 ps after the clock pin at the slow
+corner and falls 444 ps after it at the fast corner, the later of its two
+edges (views of run clean_3172969). The clock-to-output arcs are 6 to 13 ps
+later than the block's own timing into 5 fF. The models and the functional
+constraints are written with ``scan_en`` tied to 0, so the scan ports have
+no arcs in them, and shift mode is handed over as constraints alone. Each of
 them has a single table, taken from the latest path, which serves both the
 setup and the hold checks of the chip.

@@ -18,6 +18,10 @@ spread by the choice of the nearest leaf. Commits ``e509251`` and
 - The builder clusters the clock gates within 40 um instead of 84 um, to
   shorten the top-tree nets near the keep-out that routing slows down.
 
+Commit ``026a5a6`` took the three changes out of the flow again, so that
+the flow on main stays the one that built clean_3172969 until a full run
+routes them.
+
 Two trials ran the clock tree stage and global route at 3 threads from the
 placement of clean_3172969: T1 with the first two changes, T2 with all
 three. The reference is clean_3172969's own stages at 12 threads. Every

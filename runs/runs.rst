@@ -336,12 +336,37 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0
      - 9,223 (final)
      - clean_708df7c.rst
+   * - gates_3172969 T1, T2
+     - global route at 3 threads from clean_3172969's placement, with the clock gate balance and SRAM hook-up by latency (T1), and the 40 um gate clustering too (T2)
+     - 83,642 and 83,504 (global route)
+     - +0.005 and +0.015 (global route)
+     - 0
+     - +0.014 and +0.013 (global route)
+     - 0
+     - not routed
+     - not read
+     - gates_3172969.rst
+   * - clean_3172969
+     - ``make signoff`` of commit ``3172969`` from a clean checkout at the default 12 threads (sign-off FAIL on one path, -1.03 ps), then ``make signoff`` of ``8ca7a1e`` in the same work area from the ECO on: whole sign-off run (SIGNOFF PASS, 29 passed, lock, die-area goal and seven faults included), own checks, views with their checks, picture
+     - 77,909 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0100 both modes (FF)
+     - 0
+     - 0 (no router marker, no hand edit)
+     - 9,084 (final)
+     - clean_3172969.rst
+
+Records of analyses and placement trials without a row: ``clock_708df7c.rst``
+(the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
+placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-clean_92fd79d, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off runs of full_9b3425f, full_376aed7,
-clean_92fd79d, resume_c51f968 and clean_708df7c recorded; they are the
-same.
+clean_3172969, made by ``make picture-final``. ``runs/signoff.csv`` holds
+the figures that the whole sign-off run of clean_3172969 recorded. The runs
+full_9b3425f, full_376aed7, clean_92fd79d, resume_c51f968 and
+clean_708df7c had recorded the same figures as each other, of an earlier
+layout.
 
 ``func6`` (the same checks on commit ``8efff6b``, with the dequeue error
 bits on the free clock) passed all five, with two survivors: a constant of
