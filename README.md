@@ -112,6 +112,9 @@ minutes at a lower priority beside the final stages of run clean_3172969
 
 ## Open items and known weaknesses
 
+- No release has been made. The release notes and a release run from a
+  clean checkout with `signoff run --release` are still to come, after the
+  clock tree work below is routed.
 - The closure of the clock tree is open. The `core_clk` tree has about
   110 ps of skew after the clock tree stage and more after routing
   (175.6 ps on the final layout of clean_708df7c), set by the tree
