@@ -225,7 +225,10 @@ traces every flip-flop and latch to a clock gate or to a clock port, and
 fails on any other free-running register of three bits or more.
 
 The clock tree is built by the flow's tree builder from ``BUFx12`` cells,
-with clock wires estimated on M5, where they are routed. Before it is built,
+with clock wires estimated on M5, where they are routed. The builder treats
+the clock gates as macro sinks and clusters them within 40 um instead of its
+own 84 um, because the long top-tree nets near the keep-out are the ones that
+routing slows down. Before it is built,
 each clock gate is placed at the centroid of the flip-flops it clocks.
 Placement pulls a gate toward its enable logic instead, which left the input
 stage's gate 123 um from its registers in a trial, with a 434 ps slew on its
@@ -234,14 +237,29 @@ output net. A ``BUFx12`` at the
 127 ps over the wire to the tree's root. The SRAM clock pins are taken off
 the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked well ahead of the flip-flops. After the
-tree is built, each SRAM gets a ``BUFx4`` beside its clock pin, driven from
-the nearest leaf that is not behind a clock gate. A leaf buffer that lies
+tree is built, a leaf buffer that lies
 more than 10 um from the centroid of its sinks, or whose way there crosses a
 macro or the keep-out, is moved to that centroid, or beside the obstacle that
 covers it. In the small gated trees the builder leaves its leaf buffers at
 the branch points of an H-tree, up to 61 um from their sinks in run
 full_8c7a2c6, where such leaf nets gave clock slews of up to 87 ps at the
 typical corner. The constraints are then read again against the built tree.
+
+The clock gates are then balanced by delay at the slow corner. The builder
+balances the gated subtrees on its own estimate, which left the gates'
+register means from -55 to +58 ps about the mean register arrival in run
+clean_708df7c. A gate whose registers are more than 20 ps early gets one to
+three ``BUFx12`` stages at its clock input. A gate more than 20 ps late
+loses the builder's delay buffers from a chain of its own, in which each
+buffer drives a single pin. Other late gates are left as they are, because
+a gate moved up the tree adds its load to the net above, and in a trial the
+moved gates became later still. Up to three passes are made, each measured
+again. Each SRAM then gets a ``BUFx4`` beside its clock pin. It is hung
+first on the nearest leaf that is not behind a clock gate, and then moved
+to the leaf within 60 um that brings the pin nearest the mean register
+arrival. On the nearest leaf alone, the SRAM clock pins lay from 85 ps ahead
+of the mean to 62 ps behind it in run clean_708df7c.
+
 The port registers of ``core_clk`` (the first and last flip-flops on the
 paths of its ports, scan ports aside) must be clocked within 50 ps of the
 mean register arrival. The flow brings them within 30 ps at the slow corner

@@ -90,6 +90,12 @@ export TNS_END_PERCENT = 100
 # is built of BUFx12, and the SRAMs are hung on its leaves afterwards.
 export PRE_CTS_TCL = $(MCA_ROOT)/flow/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Cluster the clock gates within 40 um, not the builder's 84 um. The long
+# top-tree leaf nets near the keep-out are the ones that routing slows down.
+# With the cap, setup after global route started repair at -66 ps instead of
+# -114 ps in a trial of this flow. CTS_ARGS replaces the flow's arguments, so
+# they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

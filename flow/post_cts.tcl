@@ -112,6 +112,137 @@ foreach net [$block getNets] {
 utl::info FLW 926 "Clock tree: $moved leaf buffers moved to their sinks."
 detailed_placement
 
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+source $::env(MCA_SDC)
+estimate_parasitics -placement
+
+# Balance the clock gates by delay. The tree builder balances the gated
+# subtrees on its own estimate, which left the gates' register means from
+# -55 to +58 ps about the mean register arrival in run clean_708df7c. A gate
+# more than 20 ps early at the slow corner gets BUFx12 stages at its clock
+# input. A gate more than 20 ps late loses the builder's delay buffers from its
+# own chain, where each one drives a single pin, so no other net takes load.
+# Moving late gates up the tree instead piled them onto one net in a trial of
+# this flow and made them later. Each pass measures again.
+proc clock_gate_of {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc private_delay_buffers {gate} {
+    set buffers {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+}
+proc gate_offsets {} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+    set mean [dict get $means slow]
+    set gate_of [dict create]
+    set offsets [dict create]
+    dict for {pin corners} $arrivals {
+        set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {![dict exists $gate_of [$net getName]]} {
+            set gate [clock_gate_of $net]
+            dict set gate_of [$net getName] [expr {$gate eq "" ? "" : [$gate getName]}]
+        }
+        set name [dict get $gate_of [$net getName]]
+        if {$name ne ""} { dict lappend offsets $name [expr {([dict get $corners slow] - $mean) * 1e12}] }
+    }
+    return [dict map {name values} $offsets { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+# Pad and trim the gates, up to three passes. One BUFx12 stage is taken as
+# 22 ps, what each fab_clk delay stage adds at the slow corner.
+set gate_window 20.0
+set gate_stage 22.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set offsets [gate_offsets]
+    set values [dict values $offsets]
+    utl::info FLW 942 [format "Clock tree: gate balance pass %d, %d gate means from %+.1f to %+.1f ps about the register mean at the slow corner." \
+        $pass [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    if {$pass == 4} break
+    set delayed 0
+    set removed 0
+    set left {}
+    dict for {name offset} $offsets {
+        if {abs($offset) <= $gate_window} continue
+        set gate [$block findInst $name]
+        set clock_pin [$gate findITerm CLK]
+        set stages [expr {min(3, max(1, int(round(abs($offset) / $gate_stage))))}]
+
+        # Delay an early gate
+        if {$offset < 0} {
+            set box [$gate getBBox]
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set buffer_name [string map {\\ "" [ _ ] _ . _} $name]_balance_${pass}_$stage
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $buffer_name]
+                set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+                $buffer_net setSigType CLOCK
+                [$buffer findITerm A] connect [$clock_pin getNet]
+                [$buffer findITerm Y] connect $buffer_net
+                $clock_pin disconnect
+                $clock_pin connect $buffer_net
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+            }
+            utl::info FLW 943 [format "Clock tree: clock gate %s at %+.1f ps gets %d delay stages." $name $offset $stages]
+            incr delayed
+            continue
+        }
+
+        # Shorten a late gate's own chain
+        set chain [private_delay_buffers $gate]
+        if {[llength $chain] == 0} {
+            lappend left [list $name $offset]
+            continue
+        }
+        set names {}
+        foreach buffer [lrange $chain 0 [expr {$stages - 1}]] {
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm Y] getNet]
+            lappend names [$buffer getName]
+            $clock_pin disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            $clock_pin connect $input_net
+            incr removed
+        }
+        utl::info FLW 944 [format "Clock tree: clock gate %s at %+.1f ps loses delay buffers %s." $name $offset [join $names ", "]]
+    }
+    if {[llength $left]} {
+        lassign [lindex [lsort -real -index 1 $left] end] name offset
+        utl::info FLW 945 [format "Clock tree: %d late clock gates have no delay buffer of their own and are left as they are, the latest %s at %+.1f ps." \
+            [llength $left] $name $offset]
+    }
+    if {$delayed + $removed == 0} break
+
+    # Legalize and measure again
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Collect the leaf buffers of each ungated tree, the ones that clock flip-flops
 # or clock gates. Most flip-flops sit behind gates, so leaves that drive flops
 # alone are few and lay up to 135 um from some SRAMs in run full_569b860.
@@ -177,9 +308,78 @@ foreach entry $::mca_sram_clocks {
     utl::info FLW 924 "SRAM $name clocked through $buffer_name from [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away."
 }
 global_connect
+estimate_parasitics -placement
 
-# Read the constraints again, now against the built tree
-set ::clock_tree_built 1
+# Move each SRAM to the leaf within 60 um of its clock pin that brings the pin
+# nearest the mean register arrival at the slow corner. On the nearest leaf the
+# SRAM clock pins lay from 320 to 467 ps in run clean_708df7c against a mean of
+# 405 ps, since a leaf ahead of a clock gate is early and one behind the
+# tree's delay chain is late. The stage through the SRAM's buffer is taken from
+# its present leaf and held for every candidate, though it grows with the wire
+# to the leaf, so a second pass measures again.
+proc slow_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} { return "" }
+    return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+proc output_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set sram_reach [expr {60 * $dbu}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set target [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
+    set moves {}
+
+    # Choose each SRAM's leaf
+    foreach entry $::mca_sram_clocks {
+        lassign $entry name port
+        set clock_pin [[$block findInst $name] findITerm clk]
+        set input [[$block findInst [string map {\\ "" [ _ ] _ . _} $name]_clock_buffer] findITerm A]
+        set current [$input getNet]
+        set stage [expr {[slow_arrival $clock_pin] - [slow_arrival [output_of $current]]}]
+        set pin_box [$clock_pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set best $current
+        set best_error [expr {abs([slow_arrival $clock_pin] - $target)}]
+        foreach leaf [dict get $leaves $port] {
+            lassign $leaf net x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_reach} continue
+            set arrival [slow_arrival [output_of $net]]
+            if {$arrival eq ""} continue
+            set error [expr {abs($arrival + $stage - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne $current} { lappend moves [list $name $input $best $best_error] }
+    }
+
+    # Move the buffer inputs
+    foreach move $moves {
+        lassign $move name input net error
+        $input disconnect
+        $input connect $net
+        utl::info FLW 946 [format "SRAM %s moves to %s, predicted %.1f ps from the register mean." $name [$net getName] $error]
+    }
+    if {[llength $moves] == 0} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Report the SRAM clock range
+set target [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
+set sram_arrivals [lmap entry $::mca_sram_clocks { slow_arrival [[$block findInst [lindex $entry 0]] findITerm clk] }]
+utl::info FLW 947 [format "Clock tree: SRAM clock pins from %.1f to %.1f ps at the slow corner, register mean %.1f ps." \
+    [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $target]
+
+# Read the constraints again, now with the SRAMs on the tree
 source $::env(MCA_SDC)
 estimate_parasitics -placement
 
@@ -236,20 +436,6 @@ source [file join [file dirname [info script]] port_registers.tcl]
 set port_names [port_registers]
 set port_window 30.0
 set changed_passes 0
-proc clock_gate_of {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} { return $driver }
-        if {![string match BUF* $master]} { return "" }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
 proc delay_clock_pin {clock_pin buffer_name} {
     set block [ord::get_db_block]
     set net [$clock_pin getNet]
