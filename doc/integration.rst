@@ -114,56 +114,57 @@ the mean.
    * - ``core_clk``
      - slow
      - 6,693
-     - 378.9
-     - 436.2
-     - 494.6
-     - 115.7
-     - 361.0 to 506.3
+     - 397.2
+     - 430.5
+     - 490.3
+     - 93.1
+     - 421.5 to 456.3
    * - ``core_clk``
      - typical
      - 6,693
-     - 285.5
-     - 327.6
-     - 370.4
-     - 84.9
-     - 273.0 to 375.5
+     - 295.1
+     - 323.3
+     - 370.5
+     - 75.4
+     - 316.9 to 344.3
    * - ``core_clk``
      - fast
      - 6,693
-     - 232.0
-     - 265.5
-     - 299.0
-     - 67.0
-     - 222.1 to 301.8
+     - 237.2
+     - 262.1
+     - 301.6
+     - 64.5
+     - 256.7 to 279.4
    * - ``fab_clk``
      - slow
      - 115
-     - 412.7
-     - 425.2
-     - 429.8
-     - 17.1
+     - 412.9
+     - 425.0
+     - 429.4
+     - 16.5
      -
    * - ``fab_clk``
      - typical
      - 115
-     - 307.1
-     - 314.7
-     - 318.2
-     - 11.0
+     - 307.3
+     - 314.5
+     - 317.8
+     - 10.5
      -
    * - ``fab_clk``
      - fast
      - 115
-     - 247.7
-     - 252.5
-     - 255.5
-     - 7.8
+     - 247.8
+     - 252.4
+     - 255.1
+     - 7.3
      -
 
 The registers on port paths (358 on ``core_clk``, 85 on ``fab_clk``) are
-clocked within 24.3 ps of their clock's mean at the slow corner, 19.0 ps at
-the typical and 17.4 ps at the fast corner. The port budgets above are
-counted from that mean (figures of the final layout of run clean_3172969).
+clocked within 19.9 ps of their clock's mean at the slow corner, 15.4 ps at
+the typical and 12.4 ps at the fast corner. The port budgets above are
+counted from that mean (figures of the final layout of run
+release_da4e6e9).
 
 Power
 -----
@@ -187,6 +188,48 @@ A 20 x 20 um area, centered 40% in from the west edge and 60% up from the
 south edge, holds no cells and no wiring on M1 to M7. It is reserved for the
 chip's process and thermal monitor. The block's M8 and M9 power mesh crosses
 it.
+
+Constraints for chip timing
+---------------------------
+
+Three constraint files are handed over: ``constraints/mca_func.sdc`` and
+``constraints/mca_shift.sdc``, the sources that the flow and sign-off read,
+and ``build/views/mca_func.sdc`` and ``build/views/mca_shift.sdc``, which
+``make views`` writes from them on the final layout with every port delay
+resolved to a number. The sources call the mean clock arrival at the port
+registers from the sign-off tool's SDC procedures; the written files do not
+need them.
+
+Each exception is written in the source with its reason:
+
+- ``scan_en`` is held at 0 by case analysis in the functional mode and at 1
+  in shift mode, where the resets are also held inactive.
+- In the functional mode, paths from ``scan_in`` are false, since they end
+  only at scan inputs that ``scan_en`` at 0 deselects.
+- Between ``core_clk`` and ``fab_clk`` each direction is bounded by a
+  maximum delay of 1 ns with ``-ignore_clock_latency``, and hold is false.
+  The bridge's four-phase handshake holds the data, so the crossing needs a
+  bound on skew, not a setup check. The two clocks must stay asynchronous
+  to each other at the chip level.
+- ``core_rst_n`` and ``fab_rst_n`` are bounded by a maximum delay of 1 ns
+  from the pin, and hold from them is false, since the second stage of
+  each reset synchronizer covers removal.
+
+For flat timing of the chip through the block, read the final netlist and
+its SPEF for each instance of ``mca`` (``read_spef -path`` with the
+instance name), define the chip's clocks at the chip's own sources, and
+drop the block's port delays and port drivers, which only stand in for the
+chip's logic. Keep the exceptions above, written against the instance's
+pins and clock pins. The block's own timing keeps +10.0 ps of hold slack at
+the fast corner in the functional mode, +28.3 ps at the slow and +18.7 ps
+at the typical corner, and +21.9 ps of setup slack at the slow corner (run
+release_da4e6e9). In shift mode hold at the fast corner is +4.8 ps, on the
+path from ``scan_in[4]`` to the head of scan chain 4; the chip's own path
+to that port decides its real margin. Flat
+timing sees the chip's clock arrival at the block's clock pins and the
+chip's wires at its pins, so port paths move by the difference, and hold
+inside the block can read a few ps worse than in the block alone. No flat
+timing of a chip with this block has been run here.
 
 Views
 -----
@@ -254,10 +297,10 @@ which would otherwise be counted into every arc, and without its derates.
 The block's own clock latency is inside each model's arcs, so your clock
 tree treats the clock pin as one sink. A setup arc is the data delay from
 the pin less the capturing register's clock latency, plus its setup time.
-Into 5 fF, ``out_valid`` rises 755 ps after the clock pin at the slow
-corner and falls 444 ps after it at the fast corner, the later of its two
-edges (views of run clean_3172969). The clock-to-output arcs are 6 to 13 ps
-later than the block's own timing into 5 fF. The models and the functional
+Into 5 fF, ``out_valid`` rises 748 ps after the clock pin at the slow
+corner and falls 436 ps after it at the fast corner, the later of its two
+edges (views of run release_da4e6e9). The clock-to-output arcs are 5.8 to
+13.2 ps later than the block's own timing into 5 fF. The models and the functional
 constraints are written with ``scan_en`` tied to 0, so the scan ports have
 no arcs in them, and shift mode is handed over as constraints alone. Each of
 them has a single table, taken from the latest path, which serves both the

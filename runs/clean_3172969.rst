@@ -193,5 +193,6 @@ the scan ports, which have no arcs once ``scan_en`` is tied to 0. Commit
    timing_model: PASS: slow corner, every port has its arcs or a reason, the four arcs are within 3% (at least 5 ps) of the block
    abstract: PASS: 461 pins and the size match the final DEF, and the 459 signal pins follow the notes' edges, layers and order
    netlist: PASS: the netlist holds the database's 77927 instances that are not physical-only, all on the approved list
-   flow: every view check passed ``make signoff`` now has the checks take the views it
-has just written.
+   flow: every view check passed
+
+``make signoff`` now has the checks take the views it has just written.

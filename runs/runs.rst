@@ -356,14 +356,26 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker, no hand edit)
      - 9,084 (final)
      - clean_3172969.rst
+   * - release_da4e6e9
+     - ``make signoff`` of commit ``da4e6e9`` (the clock gate balance, SRAM hook-up by latency and 40 um gate clustering back in the flow) from a clean checkout at the default 12 threads: whole sign-off run (SIGNOFF PASS, 29 passed), own checks, views with their checks, picture; then ``signoff run --release`` on the same build against the commit's ``runs/signoff.csv``
+     - 77,986 (final)
+     - +0.022 (sign-off, func, SS)
+     - 0
+     - +0.0100 func, +0.0048 shift (FF)
+     - 0
+     - 0 (no router marker, no hand edit)
+     - 9,094 (final)
+     - release_da4e6e9.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-clean_3172969, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off run of clean_3172969 recorded. The runs
+release_da4e6e9, made by ``make picture-final``. ``runs/signoff.csv`` holds
+the figures that the whole sign-off run of ``make signoff`` in
+release_da4e6e9 recorded; before it, the file held those of clean_3172969,
+against which the release run's record check compared. The runs
 full_9b3425f, full_376aed7, clean_92fd79d, resume_c51f968 and
 clean_708df7c had recorded the same figures as each other, of an earlier
 layout.

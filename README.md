@@ -11,23 +11,27 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-The design is signed off. Run clean_3172969 rebuilt it from a clean
-checkout at the default of 12 threads, with no hand edit: `make signoff` of
-commit `3172969` made the layout, and its sign-off failed on one setup path
-by 1.03 ps. Commit `8ca7a1e` gave the ECO a clock-side swap for such paths,
-and `make signoff` of `8ca7a1e` in the same work area redid the ECO, the
-final stage, the whole `signoff run`, the own checks, the hand-off views
-and their checks. The stages before the ECO have the same inputs in both
-commits. The sign-off run gave **SIGNOFF PASS** with 29 checks passed,
-among them the lock check, the die-area goal and seven faults, and nothing
-pending. Every own check and view check passed. Commit `026a5a6`, before it,
-takes out a clock tree change that was tried only through global route.
-Of the commits after `8ca7a1e`, `b20bbc1` lets the timing model check
-give the reason for the scan ports' missing arcs (its view checks then
-passed on the run's views) and stops `make signoff` from writing the views
-again for their checks; the rest change only records and documents. The figures below
-come from clean_3172969 unless the source names another run (records in
-[runs/](runs/runs.rst)). The picture is of its final layout.
+## Release 1.0
+
+Release 1.0 is commit `da4e6e9`. Run release_da4e6e9 built it from a clean
+checkout of that commit with `make signoff` at the default of 12 threads,
+with no hand edit, and then ran `signoff run signoff/mca.toml --release`
+on that build, without `--record`, against the commit's own
+`runs/signoff.csv` (the figures of the run before, clean_3172969), so that
+the record check compared the two. The release run gave **SIGNOFF PASS** with 30 checks passed,
+among them the lock check, the die-area goal, the seven faults and the
+record check, with nothing pending. Every own check and view
+check passed. The release notes are in [doc/release.rst](doc/release.rst)
+and the run's record in [runs/release_da4e6e9.rst](runs/release_da4e6e9.rst).
+The commits after `da4e6e9` add the run's records, its figures in
+`runs/signoff.csv`, the picture and the documents, and change no input of
+the flow.
+
+The figures below come from release_da4e6e9 unless the source names another
+run (records in [runs/](runs/runs.rst)). The picture is of its final
+layout. One aim of the closure work is missed: hold in scan shift mode at
+the fast corner is +4.8 ps on one port path, under the 10 ps that the block
+keeps elsewhere (see the open items).
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
@@ -39,31 +43,31 @@ not close it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.2 ps at SS, +137.4 ps at TT, +153.4 ps at FF; hold +25.3 ps at SS, +15.6 ps at TT, +10.0 ps at FF | sign-off, run clean_3172969 |
-| fabric clock | 500 MHz | worst fab_clk path +109.0 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run clean_3172969 |
-| scan shift clock | 100 MHz | setup +4.42 ns at SS; hold +10.0 ps at FF; output hold passes | sign-off, run clean_3172969 |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run clean_3172969 |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run clean_3172969 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run clean_3172969 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run clean_3172969 |
-| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run clean_3172969 |
-| SLVT share | at most 28% | 26.3% synthesized, 19.2% placed, 20.2% final | own check, run clean_3172969 |
-| placed cells | about 48,000 | 77,909 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run clean_3172969 |
-| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.3% placed and 54.9% final with this flow | run full_8954610; placement report and sign-off, run clean_3172969 |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run clean_3172969 |
-| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,681,619 wire and via shapes | own check, run clean_3172969 |
-| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run clean_3172969 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after detailed routing, no hand edit | sign-off, run clean_3172969 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run clean_3172969 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.81% on VSS | sign-off, run clean_3172969 |
-| power | workload activity | 93.7 mW (estimate, typical-only SRAM views) | sign-off, run clean_3172969 |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 24.3 ps (SS), 19.0 ps (TT), 17.4 ps (FF) of the mean; clock slew 59.0 ps at TT; `core_clk` insertion 436.2 ps mean, 115.7 ps skew at SS, `fab_clk` 425.2 ps and 17.1 ps (every corner in the integration notes) | sign-off and own clock report, run clean_3172969 |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run clean_3172969 |
-| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run clean_3172969 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run clean_3172969 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run clean_3172969 |
-| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run clean_3172969 |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run clean_3172969 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +21.9 ps at SS, +137.4 ps at TT, +153.4 ps at FF; hold +28.3 ps at SS, +18.7 ps at TT, +10.0 ps at FF | sign-off, run release_da4e6e9 |
+| fabric clock | 500 MHz | worst fab_clk path +108.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run release_da4e6e9 |
+| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +4.8 ps at FF (from the port `scan_in[4]`, under the 10 ps aim, see the open items), +16.4 ps at TT, +24.8 ps at SS; output hold passes | sign-off, run release_da4e6e9 |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run release_da4e6e9 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run release_da4e6e9 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run release_da4e6e9 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run release_da4e6e9 |
+| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run release_da4e6e9 |
+| SLVT share | at most 28% | 26.3% synthesized, 19.2% placed, 19.8% final | own check, run release_da4e6e9 |
+| placed cells | about 48,000 | 77,986 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run release_da4e6e9 |
+| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.3% placed and 54.9% final with this flow | run full_8954610; placement report and sign-off, run release_da4e6e9 |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run release_da4e6e9 |
+| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,672,255 wire and via shapes | own check, run release_da4e6e9 |
+| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run release_da4e6e9 |
+| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after detailed routing, no hand edit | sign-off, run release_da4e6e9 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run release_da4e6e9 |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.82% on VSS | sign-off, run release_da4e6e9 |
+| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run release_da4e6e9 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 19.9 ps (SS), 15.4 ps (TT), 12.4 ps (FF) of the mean; clock slew 59.3 ps at TT; `core_clk` insertion 430.5 ps mean, 93.1 ps skew at SS (115.7 ps in clean_3172969), SRAM clock pins within 34.8 ps of each other; `fab_clk` 425.0 ps and 16.5 ps (every corner in the integration notes) | sign-off and own clock report, run release_da4e6e9 |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run release_da4e6e9 |
+| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run release_da4e6e9 |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run release_da4e6e9 |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run release_da4e6e9 |
+| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run release_da4e6e9 |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run release_da4e6e9 |
 
 ## Building and testing
 
@@ -82,7 +86,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
-| `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`, `make views`, `make view-checks`, `make view-checks-bad` and `make picture-final`. It builds at 12 threads, the count at which the signed-off layout was made, unless `FLOW_THREADS` is given (about 3.5 hours, 1 h 31 min of it in detailed routing, up to 30 GB) |
+| `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`, `make views`, `make view-checks`, `make view-checks-bad` and `make picture-final`. It builds at 12 threads, the count at which the released layout was made, unless `FLOW_THREADS` is given (3 h 7 min in release_da4e6e9, 1 h 23 min of it in detailed routing, up to 30 GB) |
+| `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
@@ -112,29 +117,38 @@ minutes at a lower priority beside the final stages of run clean_3172969
 
 ## Open items and known weaknesses
 
-- No release has been made. The release notes and a release run from a
-  clean checkout with `signoff run --release` are still to come, after the
-  clock tree work below is routed.
-- The closure of the clock tree is open. The `core_clk` tree has about
-  110 ps of skew after the clock tree stage and more after routing
-  (175.6 ps on the final layout of clean_708df7c), set by the tree
-  builder's balance of the clock gates and two routed nets by the keep-out
-  (`runs/clock_708df7c.rst`). It costs the S5 slice check most of its
-  setup slack. A gate balance by delay, the SRAM hook-up by latency and a
-  40 um clustering of the gates took the skew after global route from 113.3
-  to 80.2 ps in a trial (`runs/gates_3172969.rst`), but have not been
-  routed, so they are not in the flow. Setup at SS stays thin (see the
-  table), short of the about 20 ps that flat timing at the chip level
-  could spend.
+- Hold in scan shift mode at the fast corner is +4.8 ps in
+  release_da4e6e9, under the 10 ps that the block keeps on every other
+  path, on one port path: `scan_in[4]` through a hold buffer and the port
+  buffer to the head of scan chain 4 (`g_dest[15].g_slice.u_dest.depth[5]`),
+  whose clock comes 41 ps after the mean arrival at that corner. Global
+  route's hold repair left it at 15 ps or more; the routed wires took it
+  to 4.5 ps in the flow's timing, and the ECO cannot mend it, since both
+  cells are at the slowest threshold already and the ECO adds no cell. Its
+  input delay is a budget counted from the mean clock arrival, so the
+  chip's own path to `scan_in[4]` decides the real margin. Sign-off passes
+  it; the aim is not met. Mending it needs a hold buffer added on the
+  routed database with an incremental route, or a larger hold margin on
+  the scan-in ports before routing; neither has been tried.
+- The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
+  by latency and 40 um gate clustering (commit `da4e6e9`), which took the
+  final skew at SS from 115.7 ps (clean_3172969) to 93.1 ps and put the
+  SRAM clock pins within 35 ps of each other instead of 145 ps. Late
+  clock gates without delay buffers of their own (74 after the balance,
+  up to +44 ps at the tree stage, among them slice counter gates,
+  `u_update` credit gates and the S4 data gate) are left as
+  they are, because moving them up the tree made them later in a trial.
+  Setup at SS is +21.9 ps, on the S6 admission loop, with the S5 slice
+  check at +24.3 ps (`runs/release_da4e6e9.rst`).
 - The ECO's clock-side swap (commit `8ca7a1e`) made the last setup path of
   clean_3172969 pass by moving two leaf buffers of the S4 table registers
   to SLVT. It trades slack between paths that share those leaves and is
-  kept only while the design's worst setup and hold slacks hold.
-- The hold slack at the fast corner is now aimed at 10 ps by the ECO;
-  run full_9b3425f read +10.2 ps at sign-off (+6.7 ps in full_60325d1
-  with an aim of 5 ps), above the 4 to 6 ps that flat timing at a top
-  level can take. Setup at the slow corner is +5.2 ps in clean_3172969,
-  thin.
+  kept only while the design's worst setup and hold slacks hold. No path
+  needed it in release_da4e6e9.
+- The hold slack at the fast corner is aimed at 10 ps by the ECO, above
+  the 4 to 6 ps that flat timing at a top level can take. In
+  release_da4e6e9 functional hold at FF is +10.0 ps; shift mode's is
+  +4.8 ps on the one port path above.
 - The ECO's last session printed a large negative setup slack at its end
   in clean_92fd79d (-1,228.5 ps), while sign-off read +5.4 ps on the same
   database. Copies of that session traced it to the timer's incremental
@@ -147,8 +161,8 @@ minutes at a lower priority beside the final stages of run clean_3172969
 - The flow builds at 12 threads unless told otherwise (`FLOW_THREADS` in
   `flow/flow.mk`). Runs repeat exactly only at a fixed thread count, and a
   run at another count routes differently. Detailed routing of
-  clean_3172969 ended with no marker after 7 iterations and needs no hand
-  edit, but a routing at another count has not been made.
+  release_da4e6e9 ended with no marker after 8 iterations and needs no
+  hand edit, but a routing at another count has not been made.
 - The ECO stage mends timing by threshold-voltage swaps alone, because they
   need no new routing. It cannot resize, buffer or move cells, nor mend
   router markers. The earlier ECO, which buffered and resized, failed in
@@ -159,7 +173,7 @@ minutes at a lower priority beside the final stages of run clean_3172969
   and two more sessions (`flow/eco_close.tcl`) judge clock slew at the
   typical corner, then slew, setup and hold margins at the slow and fast
   corners, on the extracted wires.
-- The 4,575 hold buffers (HB4xp67, 5.8% of the cells) come mostly from
+- The 4,534 hold buffers (HB4xp67, 5.8% of the cells) come mostly from
   scan-in hops, a flip-flop's output straight to the next one's scan input,
   which have almost no data delay against the hold time, the 8 ps
   uncertainty and the flow's 15 ps hold margin (`runs/clock_708df7c.rst`).
@@ -175,13 +189,16 @@ minutes at a lower priority beside the final stages of run clean_3172969
   Registers of one or two bits may run on the free clock without being
   listed.
 - The synthesized SLVT share is 26.3%, close to the 28% limit; the final
-  share is 20.2% (clean_3172969).
-- Review finding R4 (stage paths not rerun on clean_3172969): on the final
-  layout of full_60325d1 with its SPEF,
-  `flow/stage_paths.tcl` (`make stage-paths-final`) reads S5 at +5.4 ps,
-  S6 at +30.4 ps and the slice counters at +24.7 ps, in the flow's
-  constraints. The findings R1 to R3 have bench runs that pass
-  (`test=prune`, `test=core_reset`, `test=fab_reset`).
+  share is 19.8% (release_da4e6e9).
+- Review finding R4: on the final layout of release_da4e6e9 with its
+  SPEF, `flow/stage_paths.tcl`, run by hand through the flow's `run` target
+  with a copy that also lists the ten worst endpoints, reads S5 at
+  +24.3 ps, S6 at +21.9 ps and the slice counters at +33.6 ps, in the
+  flow's constraints. The stage queries match no register without a source
+  name (such as `_130560_`, at +24.4 ps behind the S5 check's gate); the
+  committed script does not list the worst endpoints. The findings R1 to
+  R3 have bench runs that pass (`test=prune`, `test=core_reset`,
+  `test=fab_reset`).
 - Faults (`signoff run --only faults`): the fault column of the design
   review names the fault of each finding. Two findings have no fault that a
   check here catches. With `core_down` taken straight from the reset
@@ -227,8 +244,9 @@ minutes at a lower priority beside the final stages of run clean_3172969
   the scan ports, since `scan_en` is tied to 0 in them, and no shift mode
   model is written. The
   model adds the output load on top of the output net's extracted
-  capacitance, so its clock-to-output arcs are 6 to 13 ps later than the
-  block's own timing (clean_3172969). The abstract obstructs M1 to M9 over the whole die,
+  capacitance, so its clock-to-output arcs are 5.8 to 13.2 ps later than
+  the block's own timing (release_da4e6e9). The abstract obstructs M1 to
+  M9 over the whole die,
   the keep-out included. The models' `area` line has no closing semicolon,
   as OpenSTA writes it. The SPEF, the GDS and the two constraint files are
   not covered by a view check.
@@ -237,7 +255,11 @@ minutes at a lower priority beside the final stages of run clean_3172969
   target, `make own-checks` included, rebuild from synthesis. On a finished
   layout, check with `make -n` first, or run the own checks' steps through
   `$FLOW_HOME`'s `run` target, as was done for full_aac10d4 and
-  full_8c7a2c6.
+  full_8c7a2c6. In release_da4e6e9 the GDS merge ran four more times in
+  the steps of `make signoff` that come after the sign-off run, from the
+  same final DEF, so the GDS on disk is a later merge than the one the
+  sign-off run read; the cause was not traced. The release run read the
+  last merge.
 - The implementation flow keeps the hold checks between `core_clk` and
   `fab_clk` (they match shift mode's), while sign-off's functional mode drops
   them as asynchronous. A stage's saved constraints keep the exceptions of
