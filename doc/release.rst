@@ -196,7 +196,10 @@ Known weaknesses and open items
 - Hold in scan shift mode at the fast corner is +4.8 ps on one port path,
   ``scan_in[4]`` to the head of scan chain 4, under the 10 ps that the
   block keeps on every other path. Sign-off passes it; the aim is not met.
-  The ECO cannot mend it by threshold swaps, and no buffer was added.
+  The ECO cannot mend it by threshold swaps, and no buffer was added. It
+  stands in ``signoff/pending`` as a row of the project's own, which
+  sign-off does not judge; a release run with the row in place gave the
+  same verdict.
 - Placed cells: 77,986 in the final layout against the mission's "about
   48,000", at ``NUM_DEST`` = 48, the bottom of the accepted range. The plan
   records the corrected size.

@@ -294,6 +294,13 @@ period and the maximum delays) equal the recorded ones. After the release
 run, the figures that ``make signoff`` recorded were committed to
 ``runs/signoff.csv``.
 
+The missed hold aim of shift mode is not a sign-off failure, so no
+sign-off key covers it; it stands in ``signoff/pending`` as a row of the
+project's own (``mca-aim:hold_shift_ff``), which sign-off reads but does not
+judge. A second ``signoff run --release -j 12`` on the same build, from
+06:23 to 06:38, with that row in the file, gave the same verdict, SIGNOFF
+PASS with 30 passed and the record check's same 19 items.
+
 Own checks and views
 --------------------
 

@@ -97,9 +97,9 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `8ca7a1e`, with an empty `HOME`, passed in 31
-minutes at a lower priority beside the final stages of run clean_3172969
-(26 minutes for commit `708df7c`).
+fresh clone of commit `c2feb45`, with an empty `HOME`, passed in 23
+minutes (31 minutes for commit `8ca7a1e`, beside the final stages of run
+clean_3172969).
 
 ## Layout of the repository
 
@@ -127,7 +127,8 @@ minutes at a lower priority beside the final stages of run clean_3172969
   cells are at the slowest threshold already and the ECO adds no cell. Its
   input delay is a budget counted from the mean clock arrival, so the
   chip's own path to `scan_in[4]` decides the real margin. Sign-off passes
-  it; the aim is not met. Mending it needs a hold buffer added on the
+  it; the aim is not met, and `signoff/pending` holds it as a row of the
+  project's own (`mca-aim:hold_shift_ff`), which sign-off does not judge. Mending it needs a hold buffer added on the
   routed database with an incremental route, or a larger hold margin on
   the scan-in ports before routing; neither has been tried.
 - The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
