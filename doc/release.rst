@@ -17,12 +17,15 @@ release_da4e6e9 built it from a clean checkout of that commit with
 holds the figures of run clean_3172969, so that the record check compared
 the release run with the run before it. The release run gave SIGNOFF PASS with 30 checks
 passed, among them the lock check, the die-area goal, the seven faults and
-the record check, with nothing pending. Its record is
+the record check, with nothing pending (the release commit's
+``signoff/pending`` was empty; the row of the project's own listed below was
+added after it, and a second release run with that row gave the same
+verdict). Its record is
 ``runs/release_da4e6e9.rst``.
 
 The commits after ``da4e6e9`` add the run's records, its figures in
-``runs/signoff.csv``, the layout picture and the documents, these notes
-among them. They change no input of the flow, so ``make signoff`` of any
+``runs/signoff.csv``, the layout picture, the row in ``signoff/pending``
+and the documents, these notes among them. They change no input of the flow, so ``make signoff`` of any
 of them builds the same layout at 12 threads.
 
 Contents
@@ -237,4 +240,6 @@ Known weaknesses and open items
 - No flat timing of a chip with this block has been run, and no top level
   has read the views.
 
-The README's open items give each of these with its figures and cause.
+The README's targets table and open items give most of these with their
+figures and causes; the LVS, equivalence and power entries come from the
+notes that the release run printed.

@@ -20,12 +20,14 @@ on that build, without `--record`, against the commit's own
 `runs/signoff.csv` (the figures of the run before, clean_3172969), so that
 the record check compared the two. The release run gave **SIGNOFF PASS** with 30 checks passed,
 among them the lock check, the die-area goal, the seven faults and the
-record check, with nothing pending. Every own check and view
+record check, with nothing pending; a second release run with the
+project's own row for the missed hold aim (below) in `signoff/pending`
+gave the same verdict. Every own check and view
 check passed. The release notes are in [doc/release.rst](doc/release.rst)
 and the run's record in [runs/release_da4e6e9.rst](runs/release_da4e6e9.rst).
 The commits after `da4e6e9` add the run's records, its figures in
-`runs/signoff.csv`, the picture and the documents, and change no input of
-the flow.
+`runs/signoff.csv`, the picture, the documents and the pending row, and
+change no input of the flow.
 
 The figures below come from release_da4e6e9 unless the source names another
 run (records in [runs/](runs/runs.rst)). The picture is of its final
