@@ -1,0 +1,100 @@
+# mca ECO 1 sign-off configuration
+include = ["signoff/mca.limits.toml", "signoff/mca_bumps.toml"]
+name = "mca-eco1"
+design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/flow/results/asap7/mca/eco1/1_2_yosys.v"
+odb = "build/flow/results/asap7/mca/eco1/6_final.odb"
+gds = "build/flow/results/asap7/mca/eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mca_shift.sdc"]
+
+# north-edge readies, added to the plan's ports; timed like the other core outputs
+[[timing.port]]
+name = ["crd_ready", "deq_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# scan ports in functional mode, where scan_en holds them idle
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# group table, bitmap words
+[[macro]]
+name = "fakeram_256x64"
+
+# group table, check bits, pointer and profile
+[[macro]]
+name = "fakeram7_256x34"
+
+# pool words; the kit ships only an empty model for this one
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from core_clk to fab_clk flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset synchronizers in each domain"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["in_desc[11]", "ahb_htrans[0]"]
+reason = "in_desc[11] is the pool flag, 0 on input and replaced in the pipeline; of HTRANS only bit 1 tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_bridge.busy_q", "u_bridge.req_q"]
+reason = "request, acknowledge and busy of the configuration bridge's four-phase handshake, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.acc_write", "u_bridge.acc_wdata", "u_bridge.acc_addr"]
+to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "access held by the fabric half while its request is high, captured by the core half on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.br_rdata", "u_bridge.br_err"]
+to = ["u_ahb.rdata_q", "u_ahb.ahb_hresp", "u_ahb.rdvalid_q", "u_ahb.ready_q"]
+reason = "read data and error held by the core half while its acknowledge is high, taken by the AHB slave on the synchronized acknowledge"
+
+# Layout frozen at release 1.0
+[frozen]
+start = "build/flow/results/asap7/mca/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed release 1.0 layout"
+
+# The directed case of the ECO must catch the release 1.0 rule
+[[fault]]
+patch = "eco/faults/clear_wins.patch"
+fails = "bench:run/test=ahb"
