@@ -44,7 +44,23 @@ set ::env(MCA_VIEW) 1
 source $::env(MCA_SDC)
 set_clock_latency -source 0 [all_clocks]
 puts "views: timing model, $corner corner"
-write_timing_model -library_name mca_$corner $out/mca_$corner.lib
+set model $out/mca_$corner.lib
+write_timing_model -library_name mca_$corner $model
+
+# Close the cell's area line. This works round write_timing_model, which
+# prints the area without its ';' and has no option that changes it.
+set channel [open $model]
+set text [read $channel]
+close $channel
+set mended [regsub -line {^([ \t]*area[ \t]*:[ \t]*[-+0-9.eE]+)[ \t]*$} $text {\1;} text]
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+if {$mended} {
+    puts "views: area line of [file tail $model] closed with ';'"
+} else {
+    puts "views: area line of [file tail $model] already closed or not written"
+}
 
 # Write the corner-free views once, from the typical session
 if {$corner eq "typical" && ![info exists ::env(VIEW_MODE)]} {
