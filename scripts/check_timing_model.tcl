@@ -38,26 +38,139 @@ foreach name {MODEL_LIB MODEL_ODB MODEL_SPEF} {
     if {![file readable $::env($name)]} { stop "$::env($name) can't be read" }
 }
 
-# Parse the model into pins with their direction, clock flag and arcs
-puts "timing_model: $corner corner, reading [file tail $::env(MODEL_LIB)]"
+# Read the model
+set file [file tail $::env(MODEL_LIB)]
+puts "timing_model: $corner corner, reading $file"
 set channel [open $::env(MODEL_LIB)]
-set lines [split [read $channel] "\n"]
+set text [read $channel]
 close $channel
+
+# Blank out comments, keeping their line breaks
+set start [string first "/*" $text]
+while {$start >= 0} {
+    set end [string first "*/" $text $start+2]
+    if {$end < 0} {
+        stop "$file line [expr {[regexp -all {\n} [string range $text 0 $start]] + 1}]: comment never closed"
+    }
+    regsub -all {[^\n]} [string range $text $start $end+1] " " blank
+    set text [string replace $text $start $end+1 $blank]
+    set start [string first "/*" $text $end+2]
+}
+
+# Split the text into tokens with their line numbers. A lone quote or
+# backslash is a token of its own, so that no character is passed over.
+set tokens {}
+set line 1
+set previous 0
+foreach range [regexp -all -inline -indices {"(?:[^"\\\n]|\\.)*"|\\\n|[^\s:;(){},"\\]+|\S} $text] {
+    lassign $range first last
+    incr line [regexp -all {\n} [string range $text $previous $first-1]]
+    set previous $first
+    set token [string range $text $first $last]
+    switch -- $token {
+        "\\\n" continue
+        "\"" { stop "$file line $line: string never closed" }
+        "\\" { stop "$file line $line: backslash that continues no line" }
+    }
+    lappend tokens [list $token $line]
+}
+puts "timing_model: [llength $tokens] tokens"
+
+# Take the next token, or "" at the end
+set position 0
+proc take {} {
+    global tokens position line
+    if {$position >= [llength $tokens]} { return "" }
+    lassign [lindex $tokens $position] text line
+    incr position
+    return $text
+}
+proc is_value {text} {
+    expr {$text ne "" && $text ni {: ; ( ) \{ \} ,}}
+}
+proc unquote {text} {
+    if {[string index $text 0] ne "\""} { return $text }
+    return [string map [list "\\\n" ""] [string range $text 1 end-1]]
+}
+
+# Parse the model strictly into pins with their direction, clock flag and
+# arcs. A missing ';' is counted and the parse goes on, any other error
+# stops it.
+set syntax 0
+proc syntax_error {message} {
+    global syntax
+    incr syntax
+    fail $message
+}
 set stack {}
+set statements 0
 set pins {}
+set pin ""
 set library ""
 set cell ""
-set number 0
-set loose {}
-foreach text $lines {
-    incr number
-    set where "[file tail $::env(MODEL_LIB)] line $number"
-    set text [string trim $text]
-    if {$text eq ""} continue
-    set top [lindex $stack end]
-    if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> group name]} {
-        lappend stack [list $group $name]
-        switch -- $group {
+set area ""
+while {[set key [take]] ne ""} {
+    set where "$file line $line"
+    if {$key eq "\}"} {
+        if {![llength $stack]} { stop "$where: '\}' closes no group" }
+        switch -- [lindex $stack end 0] {
+            pin { set pin "" }
+            timing { dict with pins $pin { lappend arcs $arc } }
+        }
+        set stack [lrange $stack 0 end-1]
+        continue
+    }
+    if {![is_value $key] || [string index $key 0] eq "\""} { stop "$where: a statement can't begin with '$key'" }
+    if {![llength $stack] && ($key ne "library" || $library ne "")} { stop "$where: $key outside the library group" }
+    incr statements
+    set top [lindex $stack end 0]
+    set separator [take]
+
+    # Simple attribute
+    if {$separator eq ":"} {
+        set value [take]
+        if {![is_value $value]} { stop "$where: attribute $key has no value" }
+        set value [unquote $value]
+        set end [take]
+        if {$end ne ";"} {
+            syntax_error "$where: attribute $key has no ';' after its value"
+            if {$end ne ""} { incr position -1 }
+        }
+        switch -- $top/$key {
+            cell/area { set area $value }
+            pin/direction { dict set pins $pin direction $value }
+            pin/clock { dict set pins $pin clock [expr {$value eq "true"}] }
+            timing/related_pin { dict set arc related $value }
+            timing/timing_type { dict set arc type $value }
+        }
+        continue
+    }
+    if {$separator ne "("} { stop "$where: $key is followed by '$separator' instead of ':' or '('" }
+
+    # Arguments of a group or complex attribute
+    set arguments {}
+    set next [take]
+    while {$next ne ")"} {
+        if {$next eq ""} { stop "$file ends inside the arguments of $key on line $line" }
+        if {![is_value $next]} { stop "$where: '$next' among the arguments of $key" }
+        lappend arguments [unquote $next]
+        set next [take]
+        if {$next eq ","} {
+            set next [take]
+        } elseif {$next ne ")"} {
+            stop "$where: '$next' after an argument of $key, not ',' or ')'"
+        }
+    }
+    set end [take]
+
+    # Group
+    if {$end eq "\{"} {
+        lappend stack [list $key $line]
+        set name [lindex $arguments 0]
+        if {$key in {library cell pin} && [llength $arguments] != 1} {
+            stop "$where: $key group with [llength $arguments] names"
+        }
+        switch -- $key {
             library { set library $name }
             cell { set cell $name }
             pin {
@@ -65,39 +178,36 @@ foreach text $lines {
                 if {[dict exists $pins $pin]} { stop "$where: pin $pin twice" }
                 dict set pins $pin [dict create direction "" clock 0 arcs {}]
             }
-            timing { set arc [dict create related "" type ""] }
+            timing {
+                if {$pin eq ""} { stop "$where: timing group outside a pin" }
+                set arc [dict create related "" type ""]
+            }
         }
-    } elseif {$text eq "\}"} {
-        if {![llength $stack]} { stop "$where: '\}' closes no group" }
-        if {[lindex $top 0] eq "timing"} {
-            dict with pins $pin { lappend arcs $arc }
+        continue
+    }
+
+    # Complex attribute
+    if {$end ne ";"} {
+        syntax_error "$where: ${key}(...) has neither ';' nor '\{' after it"
+        if {$end ne ""} { incr position -1 }
+    }
+    if {$top in {rise_constraint fall_constraint cell_rise cell_fall} && $key in {values index_1}} {
+        set numbers [lmap value [split [lindex $arguments 0] ,] { string trim $value }]
+        if {[llength $arguments] != 1 || [lsearch -not [lmap value $numbers { string is double -strict $value }] 1] >= 0} {
+            stop "$where: can't read the table $key of $top"
         }
-        set stack [lrange $stack 0 end-1]
-    } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*(;?)$} $text -> key value semicolon]} {
-        if {$semicolon eq ""} { lappend loose "line $number ($key)" }
-        switch -- [lindex $top 0]/$key {
-            pin/direction { dict set pins $pin direction $value }
-            pin/clock { dict set pins $pin clock [expr {$value eq "true"}] }
-            timing/related_pin { dict set arc related $value }
-            timing/timing_type { dict set arc type $value }
-        }
-    } elseif {[regexp {^(\w+)\s*\((.*)\)\s*;$} $text -> key value]} {
-        set group [lindex $top 0]
-        if {$group in {rise_constraint fall_constraint cell_rise cell_fall} && $key in {values index_1}} {
-            if {![regexp {^"([-0-9.eE, ]+)"$} $value -> numbers]} { stop "$where: can't parse the table '$text'" }
-            set numbers [lmap v [split $numbers ,] { string trim $v }]
-            dict set arc [string map {_constraint "" cell_ ""} $group]/$key $numbers
-        }
-    } else {
-        stop "$where: can't parse '$text'"
+        dict set arc [string map {_constraint "" cell_ ""} $top]/$key $numbers
     }
 }
-if {[llength $stack]} { stop "[file tail $::env(MODEL_LIB)] ends inside [lindex $stack end 0]" }
-if {$library ne "mca_$corner" || $cell ne "mca"} { fail "the model is library $library, cell $cell; expected mca_$corner, mca" }
-if {[llength $loose]} {
-    puts "timing_model: note: [llength $loose] attributes without ';' ([join [lrange $loose 0 2] {, }]), read as ended"
+if {[llength $stack]} {
+    lassign [lindex $stack end] group opened
+    stop "$file ends inside the $group group of line $opened"
 }
-puts "timing_model: [dict size $pins] pins, [tcl::mathop::+ {*}[lmap p [dict values $pins] { llength [dict get $p arcs] }]] arcs"
+if {$library eq ""} { stop "$file holds no library group" }
+if {$syntax} { stop "$file does not parse, $syntax syntax errors" }
+puts "timing_model: parsed strictly, $statements statements, every group closed"
+if {$library ne "mca_$corner" || $cell ne "mca"} { fail "the model is library $library, cell $cell; expected mca_$corner, mca" }
+puts "timing_model: cell $cell, area [expr {$area eq {} ? {not given} : $area}], [dict size $pins] pins, [tcl::mathop::+ {*}[lmap p [dict values $pins] { llength [dict get $p arcs] }]] arcs"
 
 # Load the block with this corner's libraries alone. ORFS sets the library
 # variables, so the check runs through its run target.
