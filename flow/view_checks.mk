@@ -32,28 +32,33 @@ view-checks: $(VIEW_CHECK_NEEDS)
 	exit $$status
 
 # Run check $(1) as command $(2) on a damaged copy. The check must fail, with
-# line $(3) in its log as the reason that the damage gives it.
+# line $(3) in its log as the reason that the damage gives it. Name $(4), if
+# given, tells apart two damaged copies of one check.
+view_check_bad_log = $(VIEW_CHECK_BUILD)/$(1)$(if $(4),_$(4))_bad.log
 view_check_bad = \
-	echo "flow: $(1) check on a damaged copy, must fail"; \
-	if $(2) > $(VIEW_CHECK_BUILD)/$(1)_bad.log 2>&1; then \
-		cat $(VIEW_CHECK_BUILD)/$(1)_bad.log; echo "flow: FAIL: the $(1) check passed a damaged copy"; status=1; \
-	elif grep -q -- $(3) $(VIEW_CHECK_BUILD)/$(1)_bad.log; then \
-		grep -- "FAIL" $(VIEW_CHECK_BUILD)/$(1)_bad.log; \
+	echo "flow: $(1) check on a damaged copy$(if $(4), ($(4))), must fail"; \
+	if $(2) > $(view_check_bad_log) 2>&1; then \
+		cat $(view_check_bad_log); echo "flow: FAIL: the $(1) check passed a damaged copy"; status=1; \
+	elif grep -q -- $(3) $(view_check_bad_log); then \
+		grep -- "FAIL" $(view_check_bad_log); \
 		echo "flow: the $(1) check failed on the damaged copy, as it must"; \
 	else \
-		cat $(VIEW_CHECK_BUILD)/$(1)_bad.log; echo "flow: FAIL: the $(1) check stopped for another reason"; status=1; \
+		cat $(view_check_bad_log); echo "flow: FAIL: the $(1) check stopped for another reason"; status=1; \
 	fi
 
 view-checks-bad: $(VIEW_CHECK_NEEDS)
 	@mkdir -p $(VIEW_CHECK_BUILD)
 	@awk -f tests/cases/abstract_pin_moved.awk $(VIEW_DIR)/mca.lef > $(VIEW_CHECK_BUILD)/mca_bad.lef
 	@awk -f tests/cases/timing_model_drop_arc.awk $(VIEW_DIR)/mca_typical.lib > $(VIEW_CHECK_BUILD)/mca_typical_bad.lib
+	@awk -f tests/cases/timing_model_area_open.awk $(VIEW_DIR)/mca_typical.lib > $(VIEW_CHECK_BUILD)/mca_typical_area.lib
 	@sed -f tests/cases/netlist_offlist.sed $(VIEW_DIR)/mca.v > $(VIEW_CHECK_BUILD)/mca_bad.v
 	@status=0; \
 	$(call view_check_bad,abstract,python3 scripts/check_abstract.py $(VIEW_CHECK_BUILD)/mca_bad.lef \
 		$(FLOW_RESULTS)/6_final.def doc/integration.rst,"west edge: the pin order leaves the notes at place 3"); \
 	$(call view_check_bad,timing_model,$(call view_check_model,typical,$(VIEW_CHECK_BUILD)/mca_typical_bad.lib,7_check_model_bad), \
 		"FAIL: in_ready: output with no clock-to-output arc"); \
+	$(call view_check_bad,timing_model,$(call view_check_model,typical,$(VIEW_CHECK_BUILD)/mca_typical_area.lib,7_check_model_area), \
+		"FAIL: mca_typical_area.lib line 167: attribute area has no ';' after its value",area); \
 	$(call view_check_bad,netlist,$(call view_check_netlist,$(VIEW_CHECK_BUILD)/mca_bad.v), \
 		"FAIL: 1 instances of AOI21xp33_ASAP7_75t_R"); \
 	exit $$status
