@@ -535,7 +535,10 @@ Where requests meet
 - A read of ``CREDIT``, ``DEPTH``, ``POOL_FREE`` or a counter during traffic
   returns the value at one edge between the start and the end of the access.
 - A write that clears a counter at the edge where the counter increments:
-  the clear wins, and that increment is lost.
+  the counter takes that edge's increment instead of zero, so a ``DROP[i]``
+  counter reads 1 and ``CORR_COUNT`` reads the number of words corrected at
+  that edge. This rule changed in release 1.1. In release 1.0 the clear won
+  and the increment of that edge was lost.
 - A write to ``DEQ_ERR_*`` at the edge where a new error is set: the new
   error stays set.
 
