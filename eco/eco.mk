@@ -18,7 +18,7 @@ eco-copy:
 		echo "eco: applying $$patch"; \
 		patch -p1 -s -d $(ECO_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@jq '.files |= map(sub("^rtl/"; "$(ECO_SOURCE)/rtl/")) | .bench.files |= map(sub("^tb/"; "$(ECO_SOURCE)/tb/")) | .model |= sub("^tb/"; "$(ECO_SOURCE)/tb/")' \
+	@jq '.files |= map(sub("^rtl/"; "$(ECO_SOURCE)/rtl/")) | .bench.files |= map(sub("^tb/"; "$(ECO_SOURCE)/tb/")) | .model |= sub("^tb/"; "$(ECO_SOURCE)/tb/") | .bench.plusargs += ["+test=counter_clear"]' \
 		design.json > $(ECO_BUILD)/patched/design.json
 	@mkdir -p $(ECO_SOURCE)
 	@rsync -rc --delete $(ECO_BUILD)/patched/ $(ECO_SOURCE)/
