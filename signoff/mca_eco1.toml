@@ -97,4 +97,4 @@ reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed re
 # The directed case of the ECO must catch the release 1.0 rule
 [[fault]]
 patch = "eco/faults/clear_wins.patch"
-fails = "bench:run/test=ahb"
+fails = "bench:run/test=counter_clear"
