@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # never taken as up to date
 .DELETE_ON_ERROR:
 
-.PHONY: cells synth floorplan place check-floorplan check-scan check-gating scan-shift route-repair-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
+.PHONY: cells synth floorplan place check-floorplan check-scan check-gating scan-shift route-repair-bad stamp-bad audit early flow-ci cts route eco final audit-final clock-report clock-report-bad stage-paths-final views
 
 cells: $(CELL_LISTS)/approved.txt
 
@@ -84,7 +84,7 @@ early: place
 	@echo "flow: early sign-off run on the placed design"
 	@signoff run signoff/mca.toml --early $(FLOW_RESULTS)/3_place.odb
 
-flow-ci: place check-floorplan check-scan check-gating route-repair-bad audit early
+flow-ci: place check-floorplan check-scan check-gating route-repair-bad stamp-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
 cts: place
@@ -168,6 +168,23 @@ route-repair-bad:
 		echo "flow: the routing repair stopped on the malformed report, as it must"; \
 	else \
 		echo "flow: FAIL: the routing repair did not stop on the malformed report"; exit 1; \
+	fi
+
+# The stamp script must stop on an input that is missing, and leave no stamp
+STAMP_BAD := $(FLOW_BUILD)/stamp_bad
+
+stamp-bad:
+	@echo "flow: stage stamp with a missing input, must fail"
+	@rm -rf $(STAMP_BAD) && mkdir -p $(STAMP_BAD)
+	@if scripts/stamp.sh begin $(STAMP_BAD)/stamps missing --files flow/config.mk $(STAMP_BAD)/missing.tcl \
+			> $(STAMP_BAD)/stamp.log 2>&1; then \
+		cat $(STAMP_BAD)/stamp.log; echo "flow: FAIL: the stamp script hashed a missing input"; exit 1; \
+	elif grep -q "input $(STAMP_BAD)/missing.tcl is missing" $(STAMP_BAD)/stamp.log \
+			&& [ -z "$$(ls -A $(STAMP_BAD)/stamps)" ]; then \
+		cat $(STAMP_BAD)/stamp.log; echo "flow: the stamp script stopped on the missing input, as it must"; \
+	else \
+		cat $(STAMP_BAD)/stamp.log; ls -l $(STAMP_BAD)/stamps; \
+		echo "flow: FAIL: the stamp script stopped for another reason or left a stamp"; exit 1; \
 	fi
 
 # Scan chain check of the placed database
