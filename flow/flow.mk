@@ -19,12 +19,33 @@ FLOW_DONT_USE = $(shell cat $(CELL_LISTS)/dont_use.txt) DFFHQx4_ASAP7_75t_R DFFH
 	NAND5xp2_ASAP7_75t_L NAND5xp2_ASAP7_75t_R NAND5xp2_ASAP7_75t_SL
 
 # ORFS, with the platform's don't-use list replaced on the command line
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=$(FLOW_THREADS) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = $(MAKE) $(ORFS_ARGS)
+
+# Stage stamps. A stage runs when the hash of its inputs differs from the one
+# recorded at its last run, and its results are kept otherwise, whatever their
+# dates. A stage that runs drops the stamps of the stages after it. A build
+# without stamps is built again from synthesis, since nothing in it records
+# what its results were made from.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/mca/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/mca/base
+FLOW_OBJECTS := $(FLOW_BUILD)/objects/asap7/mca/base
+stamp = scripts/stamp.sh $(1) $(FLOW_STAMPS) $(2)
+stamp_changed = test -f $(FLOW_STAMPS)/$(1).new
+
+# Inputs of every ORFS stage: the flow settings and the ORFS command line.
+# The checkout's own path is left out of the command line, so that a
+# checkout elsewhere beside the same build keeps its stages.
+STAMP_ORFS = --set 'ORFS_ARGS=$(subst $(CURDIR)/,,$(ORFS_ARGS))' --files flow/config.mk
+
+# ORFS and the platform, read by every stage through the synthesis stamp
+FLOW_KIT := $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util $(FLOW_HOME)/platforms/asap7
 
 # A recipe that fails leaves no target behind, so that a half-done ECO is
 # never taken as up to date
@@ -38,22 +59,58 @@ $(CELL_LISTS)/approved.txt: scripts/cell_list.tcl $(wildcard $(FLOW_HOME)/platfo
 	@echo "flow: approved cell list"
 	@tclsh scripts/cell_list.tcl $(FLOW_HOME)/platforms/asap7 $(CELL_LISTS) $(FLOW_MACROS)
 
+# Results of each stage in the order of ORFS's rules, then its other outputs
+FLOW_SYNTH_RESULTS := $(addprefix $(FLOW_RESULTS)/,clock_period.txt 1_1_yosys_canonicalize.rtlil \
+	1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+FLOW_SYNTH_OUTPUTS := $(FLOW_RESULTS)/mem*.json $(FLOW_LOGS)/1_* $(FLOW_REPORTS)/synth_* $(FLOW_OBJECTS)/abc.constr
+
 synth: cells
 	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
-	@$(ORFS) synth
+	@$(call stamp,begin,synth) $(STAMP_ORFS) \
+		--set "openroad=$$(openroad -version)" "yosys=$$(yosys -V)" \
+		--files $(RTL_FILES) constraints/mca_func.sdc $(CELL_LISTS)/dont_use.txt $(FLOW_KIT) \
+		--results $(FLOW_SYNTH_RESULTS) --outputs $(FLOW_SYNTH_OUTPUTS)
+	@if $(call stamp_changed,synth); then $(ORFS) synth; fi
+	@$(call stamp,record,synth)
+
+FLOW_FLOORPLAN_RESULTS := $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc \
+	2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
+FLOW_FLOORPLAN_OUTPUTS := $(FLOW_RESULTS)/2_* $(FLOW_LOGS)/2_* $(FLOW_REPORTS)/2_* $(FLOW_OBJECTS)/rtlmp
 
 floorplan: synth
 	@echo "flow: floorplan"
-	@$(ORFS) floorplan
+	@$(call stamp,begin,floorplan) --after synth $(STAMP_ORFS) \
+		--files flow/dont_use.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
+		--results $(FLOW_FLOORPLAN_RESULTS) --outputs $(FLOW_FLOORPLAN_OUTPUTS)
+	@if $(call stamp_changed,floorplan); then $(ORFS) floorplan; fi
+	@$(call stamp,record,floorplan)
+
+FLOW_PLACE_RESULTS := $(addprefix $(FLOW_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb \
+	3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+FLOW_PLACE_OUTPUTS := $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_* $(FLOW_REPORTS)/3_* $(FLOW_REPORTS)/scan_chains.txt
+
+# The placement check is a stage of its own after placement, so that a
+# kept placement is not reported again
+PLACE_CHECK_INPUTS := $(wildcard constraints/*.sdc) \
+	flow/place_report.tcl flow/stage_paths.tcl flow/place_image.tcl flow/check_placed.tcl
+PLACE_CHECK_OUTPUTS := $(FLOW_BUILD)/mca_place.png $(FLOW_REPORTS)/3_mca_* \
+	$(addprefix $(FLOW_LOGS)/,3_report.log 3_stage_paths.log 3_image.log 3_check_func.log 3_check_shift.log)
 
 place: floorplan
 	@echo "flow: placement"
-	@$(ORFS) place
-	@$(MAKE) --no-print-directory $(FLOW_BUILD)/place.checked
+	@$(call stamp,begin,place) --after floorplan $(STAMP_ORFS) \
+		--files flow/pins.tcl flow/scan_stitch.tcl flow/repair_cells.tcl flow/connect.tcl \
+		--results $(FLOW_PLACE_RESULTS) --outputs $(FLOW_PLACE_OUTPUTS)
+	@if $(call stamp_changed,place); then $(ORFS) place; fi
+	@$(call stamp,record,place)
+	@$(call stamp,begin,place-check) --after place $(STAMP_ORFS) \
+		--files flow/flow.mk $(PLACE_CHECK_INPUTS) \
+		--results $(FLOW_BUILD)/place.checked --outputs $(PLACE_CHECK_OUTPUTS)
+	@if $(call stamp_changed,place-check); then $(MAKE) --no-print-directory $(FLOW_BUILD)/place.checked; fi
+	@$(call stamp,record,place-check)
 
 # Report and check a placement once, and again when it or its constraints change
-$(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(wildcard constraints/*.sdc) \
-		flow/place_report.tcl flow/stage_paths.tcl flow/place_image.tcl flow/check_placed.tcl
+$(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(PLACE_CHECK_INPUTS)
 	@echo "flow: placement report"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report
 	@echo "flow: worst path of each critical stage"
@@ -87,13 +144,30 @@ early: place
 flow-ci: place check-floorplan check-scan check-gating route-repair-bad stamp-bad audit early
 
 # Clock tree, routing, fill and the final database with its GDS
+FLOW_CTS_RESULTS := $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
+FLOW_CTS_OUTPUTS := $(FLOW_RESULTS)/4_* $(FLOW_LOGS)/4_* $(FLOW_REPORTS)/4_*
+
 cts: place
 	@echo "flow: clock tree and repair"
-	@$(ORFS) cts
+	@$(call stamp,begin,cts) --after place $(STAMP_ORFS) \
+		--files constraints/mca_func.sdc flow/pre_cts.tcl flow/repair_cells.tcl flow/post_cts.tcl flow/port_registers.tcl \
+		--results $(FLOW_CTS_RESULTS) --outputs $(FLOW_CTS_OUTPUTS)
+	@if $(call stamp_changed,cts); then $(ORFS) cts; fi
+	@$(call stamp,record,cts)
+
+FLOW_ROUTE_RESULTS := $(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb \
+	5_route.odb 5_route.sdc)
+FLOW_ROUTE_OUTPUTS := $(addprefix $(FLOW_RESULTS)/,route.guide output_guide.mod updated_clks.sdc) \
+	$(FLOW_LOGS)/5_1_* $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_* $(FLOW_REPORTS)/5_* \
+	$(addprefix $(FLOW_REPORTS)/,grt_antennas.log drt_antennas.log congestion*.rpt)
 
 route: cts
 	@echo "flow: global and detailed routing, fill"
-	@$(ORFS) route
+	@$(call stamp,begin,route) --after cts $(STAMP_ORFS) \
+		--files flow/repair_cells.tcl flow/post_grt.tcl \
+		--results $(FLOW_ROUTE_RESULTS) --outputs $(FLOW_ROUTE_OUTPUTS)
+	@if $(call stamp_changed,route); then $(ORFS) route; fi
+	@$(call stamp,record,route)
 
 # Timing ECO on the routed database by threshold-voltage swaps alone, which
 # keep every wire, then the routing repair at the detailed router's
@@ -113,10 +187,24 @@ ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SL
 	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
 REPAIR := REPAIR_WINDOW=0.5 REPAIR_HOLD=2 REPAIR_MOVE_SITES=2 REPAIR_DRT_ARGS=-no_pin_access
 
-eco: route
-	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
+# The ECO's own 5_route.odb is left in place when the ECO runs again. The
+# route stage's results must stay whole, or a failed ECO would send the
+# next run back through routing.
+FLOW_ECO_RESULTS := $(addprefix $(FLOW_RESULTS)/,5_4_eco.odb 5_5_repair.odb)
+FLOW_ECO_OUTPUTS := $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/maze_repair.log \
+	$(FLOW_LOGS)/5_4_* $(FLOW_LOGS)/5_5_* $(FLOW_REPORTS)/5_5_*
+
+eco: route
+	@$(call stamp,begin,eco) --after route $(STAMP_ORFS) \
+		--set ROUTE_REPAIR=$(ROUTE_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) 'ECO_CLOSE=$(ECO_CLOSE)' 'REPAIR=$(REPAIR)' \
+		--files flow/flow.mk constraints/mca_func.sdc $(FLOW_ECO_SCRIPTS) flow/route_repair.tcl \
+		--results $(FLOW_ECO_RESULTS) --outputs $(FLOW_ECO_OUTPUTS)
+	@if $(call stamp_changed,eco); then $(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb; fi
+	@$(call stamp,record,eco)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ECO_SCRIPTS)
 	@echo "flow: timing ECO on the routed database, repair"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
@@ -142,9 +230,21 @@ endif
 	@cp $@ $(FLOW_RESULTS)/5_route.odb
 	@touch $@
 
+# The GDS merge has a phony prerequisite in ORFS and runs at every call of
+# finish, so a kept finish stage does not call ORFS at all.
+FLOW_FINISH_RESULTS := $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) \
+	$(FLOW_LOGS)/6_report.log \
+	$(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
+FLOW_FINISH_OUTPUTS := $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_* $(FLOW_REPORTS)/6_* \
+	$(FLOW_REPORTS)/final_* $(FLOW_REPORTS)/cts_* $(FLOW_OBJECTS)/klayout_tech.lef $(FLOW_OBJECTS)/klayout.lyt
+
 final: eco
 	@echo "flow: final database, netlist and GDS"
-	@$(ORFS) finish
+	@$(call stamp,begin,finish) --after eco $(STAMP_ORFS) \
+		--set "klayout=$$(klayout -v)" --files flow/final_rc.tcl \
+		--results $(FLOW_FINISH_RESULTS) --outputs $(FLOW_FINISH_OUTPUTS)
+	@if $(call stamp_changed,finish); then $(ORFS) finish; fi
+	@$(call stamp,record,finish)
 
 # Audit every stage of a finished layout, fillers and taps included
 FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
