@@ -5,9 +5,10 @@ SIGNOFF_CONFIG := signoff/mca.toml
 
 .PHONY: test bench lint function picture picture-final xreset mutant-proof signoff own-checks bumps
 
-# Continuous-integration test: lock, design, bench, coverage and mutants, then the flow
-# through global placement with its own checks and the early sign-off run
-test: function xreset flow-ci
+# Continuous-integration test: lock, design, bench, coverage and mutants, the
+# lock, design and bench of ECO 1 on its patched copy, then the flow through
+# global placement with its own checks and the early sign-off run
+test: function xreset eco-function flow-ci
 
 # Quick bench run in Verilator, every test
 bench:
