@@ -31,13 +31,24 @@ eco-function: eco-copy
 # ORFS on the ECO's variant, with the patched RTL
 ECO_VARIANT := eco1
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/mca/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_LOGS := $(FLOW_BUILD)/logs/asap7/mca/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/mca/$(ECO_VARIANT)
+ECO_OBJECTS := $(FLOW_BUILD)/objects/asap7/mca/$(ECO_VARIANT)
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) \
-	VERILOG_FILES="$(abspath $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)))" \
+	VERILOG_FILES="$(abspath $(ECO_RTL))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ECO_ORFS = $(MAKE) $(ECO_ORFS_ARGS)
+STAMP_ECO = --set 'ECO_ORFS_ARGS=$(subst $(CURDIR)/,,$(ECO_ORFS_ARGS))' --files flow/config.mk
+
+# Each ECO stage runs when the content of its inputs changes, as the flow's
+# stages do. The first one reads the release 1.0 database by its content, so
+# that a release 1.0 build made before the stamps can be used.
+ECO_START := $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: eco1 eco-synth eco-cones eco-patch eco-route eco-final
 
@@ -45,53 +56,69 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco1: eco-final
 
 # Synthesize the patched RTL as release 1.0 was synthesized
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-
 eco-synth: eco-copy cells
-	@$(MAKE) --no-print-directory $(ECO_RESULTS)/1_2_yosys.v
-
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL) flow/config.mk
 	@echo "eco: synthesis of the patched RTL"
-	@$(ECO_ORFS) synth
+	@$(call stamp,begin,eco1-synth) $(STAMP_ECO) \
+		--set "openroad=$$(openroad -version)" "yosys=$$(yosys -V)" \
+		--files $(ECO_RTL) constraints/mca_func.sdc $(CELL_LISTS)/dont_use.txt $(FLOW_KIT) \
+		--results $(addprefix $(ECO_RESULTS)/,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v \
+			1_2_yosys.sdc 1_synth.odb 1_synth.sdc) \
+		--outputs $(ECO_RESULTS)/mem*.json $(ECO_LOGS)/1_* $(ECO_REPORTS)/synth_* $(ECO_OBJECTS)/abc.constr
+	@if $(call stamp_changed,eco1-synth); then $(ECO_ORFS) synth; fi
+	@$(call stamp,record,eco1-synth)
 
 # Find the registers whose next state changed, and their fan-in cones in the
 # new netlist
 eco-cones: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_BUILD)/cones.tcl
-
-$(ECO_BUILD)/cones.tcl: $(ECO_RESULTS)/1_2_yosys.v eco/changed_registers.sh eco/cones.tcl
-	@echo "eco: registers whose next state changed"
-	@eco/changed_registers.sh rtl $(ECO_SOURCE)/rtl $(ECO_BUILD)/changed_wires.txt
-	@echo "eco: fan-in cones of the changed registers"
-	@$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/cones.tcl RUN_LOG_NAME_STEM=eco_1_cones \
-		ECO_CHANGED=$(CURDIR)/$(ECO_BUILD)/changed_wires.txt ECO_CONES=$(CURDIR)/$@
+	@echo "eco: registers whose next state changed, and their fan-in cones"
+	@$(call stamp,begin,eco1-cones) --after eco1-synth $(STAMP_ECO) \
+		--files $(RTL_FILES) tb/models/fakeram7_128x64.v eco/changed_registers.sh eco/cones.tcl \
+		--results $(ECO_RESULTS)/changed_wires.txt $(ECO_RESULTS)/cones.tcl \
+		--outputs $(ECO_RESULTS)/changed_registers $(ECO_LOGS)/eco_1_*
+	@if $(call stamp_changed,eco1-cones); then \
+		eco/changed_registers.sh rtl $(ECO_SOURCE)/rtl $(ECO_RESULTS)/changed_wires.txt && \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/cones.tcl RUN_LOG_NAME_STEM=eco_1_cones \
+			ECO_CHANGED=$(CURDIR)/$(ECO_RESULTS)/changed_wires.txt ECO_CONES=$(CURDIR)/$(ECO_RESULTS)/cones.tcl; \
+	fi
+	@$(call stamp,record,eco1-cones)
 
 # Carry the cones into the routed release 1.0 database, place the new cells
 # and route them globally
-ECO_START := $(FLOW_RESULTS)/6_final.odb
-
 eco-patch: eco-cones
-	@$(MAKE) --no-print-directory $(ECO_RESULTS)/5_1_patch.odb
-
-$(ECO_RESULTS)/5_1_patch.odb: $(ECO_BUILD)/cones.tcl $(ECO_START) eco/patch.tcl
-	@echo "eco: patch of the routed database"
-	@$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_2_patch \
-		ECO_START=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_BUILD)/cones.tcl
+	@echo "eco: patch of the routed release 1.0 database"
+	@$(call stamp,begin,eco1-patch) --after eco1-cones $(STAMP_ECO) \
+		--files $(ECO_START) eco/patch.tcl \
+		--results $(ECO_RESULTS)/5_1_patch.odb --outputs $(ECO_LOGS)/eco_2_* $(ECO_REPORTS)/eco_1_changes.txt
+	@if $(call stamp_changed,eco1-patch); then \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_2_patch \
+			ECO_START=$(CURDIR)/$(ECO_START) ECO_CONES=$(CURDIR)/$(ECO_RESULTS)/cones.tcl; \
+	fi
+	@$(call stamp,record,eco1-patch)
 
 # Route the changed nets in detail and fill the rows
 eco-route: eco-patch
-	@$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_patch.odb eco/route.tcl
 	@echo "eco: detailed routing and fill"
-	@$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route
-	@cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@$(call stamp,begin,eco1-route) --after eco1-patch $(STAMP_ECO) \
+		--files eco/route.tcl $(FLOW_RESULTS)/5_route.sdc \
+		--results $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc \
+		--outputs $(ECO_LOGS)/eco_3_* $(ECO_REPORTS)/5_route_drc.rpt* $(ECO_RESULTS)/maze.log
+	@if $(call stamp_changed,eco1-route); then \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route && \
+		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
+	fi
+	@$(call stamp,record,eco1-route)
 
 # Final database, netlist, parasitics and GDS
-eco-final: eco-route
-	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+ECO_FINISH_RESULTS := $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) \
+	$(ECO_LOGS)/6_report.log \
+	$(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
+ECO_FINISH_OUTPUTS := $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_* $(ECO_REPORTS)/6_* \
+	$(ECO_REPORTS)/final_* $(ECO_OBJECTS)/klayout_tech.lef $(ECO_OBJECTS)/klayout.lyt
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+eco-final: eco-route
 	@echo "eco: final database, netlist, parasitics and GDS"
-	@$(ECO_ORFS) do-finish
-	@$(ECO_ORFS) do-gds
+	@$(call stamp,begin,eco1-finish) --after eco1-route $(STAMP_ECO) \
+		--set "klayout=$$(klayout -v)" --files flow/final_rc.tcl \
+		--results $(ECO_FINISH_RESULTS) --outputs $(ECO_FINISH_OUTPUTS)
+	@if $(call stamp_changed,eco1-finish); then $(ECO_ORFS) do-finish && $(ECO_ORFS) do-gds; fi
+	@$(call stamp,record,eco1-finish)
