@@ -51,7 +51,7 @@ picture: build/flow/place.checked
 	convert build/flow/mca_place.png -resize 700x -colors 16 PNG8:runs/mca_place.png
 
 # Small picture of the routed layout for the README
-picture-final: final
+picture-final: $(POST_NEEDS)
 	@echo "flow: routed layout picture"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_image.tcl RUN_LOG_NAME_STEM=6_image \
 		FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/mca_final.png FLOW_IMAGE_DB=6_final.odb
@@ -80,16 +80,14 @@ own-checks: audit-final
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \
 	exit $$status
 
-# Whole sign-off run of the finished layout, figures recorded in runs/signoff.csv,
-# then the own checks, the hand-off views with their checks and the layout
-# picture. Each runs even when an earlier one fails. The view checks take the
-# views just written instead of writing them again.
+# Whole sign-off run of release 1.0's layout, figures recorded in
+# runs/signoff.csv, then ECO 1 on that layout and its own sign-off run,
+# recorded too, with the own checks, the hand-off views with their checks
+# and the layout pictures on the ECO's layout. Each runs even when an
+# earlier one fails. The view checks take the views just written instead of
+# writing them again.
 signoff: final bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory view-checks VIEW_CHECK_NEEDS= || status=1; \
-	$(MAKE) --no-print-directory view-checks-bad VIEW_CHECK_NEEDS= || status=1; \
-	$(MAKE) --no-print-directory picture-final || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

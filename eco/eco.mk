@@ -122,3 +122,43 @@ eco-final: eco-route
 		--results $(ECO_FINISH_RESULTS) --outputs $(ECO_FINISH_OUTPUTS)
 	@if $(call stamp_changed,eco1-finish); then $(ECO_ORFS) do-finish && $(ECO_ORFS) do-gds; fi
 	@$(call stamp,record,eco1-finish)
+
+# The checks and hand-off of a finished layout, run on the ECO's layout
+ECO_POST = FLOW_VARIANT=$(ECO_VARIANT) XRESET_DESIGN=$(ECO_SOURCE)/design.json \
+	$(MAKE) --no-print-directory POST_NEEDS= CTS_NEEDS= VIEW_CHECK_NEEDS= \
+	FLOW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(ECO_BUILD)/views VIEW_CHECK_BUILD=$(ECO_BUILD)/view_checks \
+	FLOW_STAGES="1_2_yosys.v 5_1_patch.odb 5_route.odb 6_final.odb 6_final.v"
+
+.PHONY: eco-own-checks eco-views eco-view-checks eco-picture eco-signoff
+
+eco-own-checks:
+	@$(ECO_POST) own-checks
+
+eco-views:
+	@$(ECO_POST) views
+
+eco-view-checks:
+	@status=0; \
+	$(ECO_POST) view-checks || status=1; \
+	$(ECO_POST) view-checks-bad || status=1; \
+	exit $$status
+
+# Pictures of the ECO's layout and of the area it changed
+eco-picture:
+	@$(ECO_POST) picture-final
+	@echo "eco: picture of the changed area"
+	@$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/area_image.tcl RUN_LOG_NAME_STEM=eco_4_area_image \
+		FLOW_IMAGE=$(CURDIR)/$(ECO_BUILD)/eco1_area.png
+	@convert $(ECO_BUILD)/eco1_area.png -resize 900x -colors 64 PNG8:runs/eco1_area.png
+
+# Sign-off of the ECO's layout with its figures recorded, then its own
+# checks, views, view checks and pictures. Each runs even when an earlier
+# one fails.
+eco-signoff: eco1
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-view-checks || status=1; \
+	$(MAKE) --no-print-directory eco-picture || status=1; \
+	exit $$status

@@ -246,10 +246,16 @@ final: eco
 	@if $(call stamp_changed,finish); then $(ORFS) finish; fi
 	@$(call stamp,record,finish)
 
-# Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES := 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
+# The targets that read a finished layout make it first. Set POST_NEEDS and
+# CTS_NEEDS empty, with FLOW_RESULTS and FLOW_VARIANT naming another layout,
+# to run them on a layout built elsewhere, such as an ECO's.
+POST_NEEDS ?= final
+CTS_NEEDS ?= cts
 
-audit-final: final
+# Audit every stage of a finished layout, fillers and taps included
+FLOW_STAGES ?= 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
+
+audit-final: $(POST_NEEDS)
 	@echo "flow: cell audit of every stage"
 	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \
 	AUDIT_FILES="$(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGES))" \
@@ -307,7 +313,7 @@ check-gating: place
 	fi
 
 # Scan shift simulation of the final netlist, in Verilator
-scan-shift: final
+scan-shift: $(POST_NEEDS)
 	@echo "flow: scan shift simulation"
 	@tests/scan_shift.sh $(FLOW_RESULTS)/6_final.v
 
@@ -317,7 +323,7 @@ CLOCK_CORNERS := slow fast typical
 CLOCK_DB ?= 4_cts.odb
 CLOCK_SPEF ?=
 
-clock-report: cts
+clock-report: $(CTS_NEEDS)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		echo "flow: clock report, $$corner corner, $(CLOCK_DB)"; \
@@ -327,13 +333,13 @@ clock-report: cts
 	exit $$status
 
 # Worst path of each critical stage on the final layout, with its parasitics
-stage-paths-final: final
+stage-paths-final: $(POST_NEEDS)
 	@echo "flow: worst path of each critical stage, final layout"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_paths.tcl RUN_LOG_NAME_STEM=6_stage_paths \
 		STAGE_ODB=6_final.odb STAGE_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
 
 # The clock report must fail on a port register with a late clock
-clock-report-bad: cts
+clock-report-bad: $(CTS_NEEDS)
 	@echo "flow: clock report on a bad input, must fail"
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_bad \
 			CLOCK_CORNER=slow CLOCK_ODB=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb \
@@ -348,7 +354,7 @@ clock-report-bad: cts
 # of its own, typical first because it extracts the parasitics
 VIEW_DIR := build/views
 
-views: final
+views: $(POST_NEEDS)
 	@for corner in typical slow fast; do \
 		echo "flow: hand-off views, $$corner corner"; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \

@@ -27,11 +27,14 @@ cells=$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench=tests/xreset_tb.sv
 pool_model=tb/models/fakeram7_128x64.v
 
+# XRESET_DESIGN names another design file, such as the ECO's patched copy
+design_json=${XRESET_DESIGN:-design.json}
+
 # Check the tools and inputs
 for tool in iverilog vvp jq patch; do
   command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
-for f in design.json "$bench" "$pool_model" "$cells" "$kit/fakeram_256x64.v" "$kit/fakeram7_256x34.v"; do
+for f in "$design_json" "$bench" "$pool_model" "$cells" "$kit/fakeram_256x64.v" "$kit/fakeram7_256x34.v"; do
   [ -f "$f" ] || fail "missing file $f"
 done
 version=$(iverilog -V 2>&1 | head -n 1)
@@ -55,7 +58,11 @@ if [ "$variant" = bad ]; then
     || fail "the bad patch does not apply"
 fi
 
-mapfile -t sources < <(jq -r '.files[]' "$design/design.json")
+if [ "$variant" = bad ]; then
+  design_json=$design/design.json
+fi
+echo "xreset: design from $design_json"
+mapfile -t sources < <(jq -r '.files[]' "$design_json")
 [ ${#sources[@]} -gt 0 ] || fail "no design sources in design.json"
 for i in "${!sources[@]}"; do
   sources[$i]=$design/${sources[$i]}
