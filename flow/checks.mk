@@ -1,8 +1,8 @@
 # Own checks on a built layout
 
-# These targets have no prerequisites, so they never start a flow stage. They
-# read the files of one flow variant as they stand (FLOW_VARIANT=eco1 for the
-# ECO layout).
+# The targets have no prerequisites and never start a flow stage. They read
+# the files of one flow variant as they stand (FLOW_VARIANT=eco1 for the ECO
+# layout).
 FLOW_VARIANT ?= base
 CHECK_RESULTS = $(FLOW_BUILD)/results/asap7/mca/$(FLOW_VARIANT)
 CHECK_REPORTS = $(FLOW_BUILD)/reports/asap7/mca/$(FLOW_VARIANT)
@@ -10,9 +10,14 @@ CHECK_THREADS := 2
 
 .PHONY: scan-shift-only check-floorplan-final-only audit-final-only
 
-# Scan shift simulation of the final netlist, chain order against the flow's report
+# Scan shift simulation of the final netlist, chain order against the flow's
+# report. Stop when the report is missing, because the trace would skip the
+# comparison and still pass.
 scan-shift-only:
 	@echo "flow: scan shift simulation, $(FLOW_VARIANT) final netlist"
+	@if [ ! -f $(CHECK_REPORTS)/scan_chains.txt ]; then \
+		echo "flow: FAIL: no chain report $(CHECK_REPORTS)/scan_chains.txt"; exit 1; \
+	fi
 	@SCAN_REPORT=$(CHECK_REPORTS)/scan_chains.txt tests/scan_shift.sh $(CHECK_RESULTS)/6_final.v
 
 # Floorplan check of the final database
