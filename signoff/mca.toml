@@ -91,7 +91,9 @@ reason = "read data and error held by the core half while its acknowledge is hig
 # Each patch undoes the fix of one finding, and the bench run that the review
 # names must then fail. The review's fault column says why the other findings
 # have none. The own checks of the layout (scan shift, floorplan, cell audit)
-# have none either, because a copy has a built layout only after hours of flow.
+# have their faults last. Each damages one finished file in the copy's build
+# and runs that check alone on it. They need the finished layout and run only
+# with --release.
 [[fault]]
 patch = "tests/faults/r1_single_candidate.patch"
 fails = "bench:run/test=prune"
@@ -119,3 +121,36 @@ fails = "bench:run/test=fab_reset"
 [[fault]]
 patch = "tests/faults/s4_hreadyout_in_reset.patch"
 fails = "bench:run/test=fab_reset"
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/scan_inputs_swapped.py build/flow/results/asap7/mca/base/6_final.v build/flow/reports/asap7/mca/base/scan_chains.txt"
+command = "make scan-shift-only"
+says = "chain 1: ends on scan_out_gate_3"
+release = true
+needs = ["build/flow/results/asap7/mca/base/6_final.v"]
+
+[[fault]]
+name = "sram_moved"
+build = "env FAULT_ODB=build/flow/results/asap7/mca/base/6_final.odb openroad -exit -no_init -threads 1 tests/faults/sram_moved.tcl"
+command = "make check-floorplan-final-only"
+says = "check_floorplan: FAIL: bank 2 channel is 7.080 um, not 6 um"
+release = true
+needs = ["build/flow/results/asap7/mca/base/6_final.odb"]
+
+[[fault]]
+name = "nand_off_list"
+build = "sed -i -f tests/cases/nand_xp33.sed build/flow/results/asap7/mca/base/6_final.v"
+command = "make audit-final-only"
+says = "audit: FAIL: 6_final.v: 1 instances of NAND2xp33_ASAP7_75t_R, off the approved list"
+release = true
+needs = [
+    "build/flow/results/asap7/mca/base/1_2_yosys.v",
+    "build/flow/results/asap7/mca/base/3_place.odb",
+    "build/flow/results/asap7/mca/base/4_cts.odb",
+    "build/flow/results/asap7/mca/base/5_1_grt.odb",
+    "build/flow/results/asap7/mca/base/5_4_eco.odb",
+    "build/flow/results/asap7/mca/base/5_5_repair.odb",
+    "build/flow/results/asap7/mca/base/5_route.odb",
+    "build/flow/results/asap7/mca/base/6_final.odb",
+    "build/flow/results/asap7/mca/base/6_final.v"]
