@@ -98,3 +98,37 @@ reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed re
 [[fault]]
 patch = "eco/faults/clear_wins.patch"
 fails = "bench:run/test=counter_clear"
+
+# Own checks of the ECO layout, each on one damaged file
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/scan_inputs_swapped.py build/flow/results/asap7/mca/eco1/6_final.v build/flow/reports/asap7/mca/eco1/scan_chains.txt"
+command = "make scan-shift-only FLOW_VARIANT=eco1"
+says = "chain 1: ends on scan_out_gate_3"
+release = true
+needs = ["build/flow/results/asap7/mca/eco1/6_final.v"]
+
+[[fault]]
+name = "sram_moved"
+build = "env FAULT_ODB=build/flow/results/asap7/mca/eco1/6_final.odb openroad -exit -no_init -threads 1 tests/faults/sram_moved.tcl"
+command = "make check-floorplan-final-only FLOW_VARIANT=eco1"
+says = "check_floorplan: FAIL: bank 2 channel is 7.080 um, not 6 um"
+release = true
+needs = ["build/flow/results/asap7/mca/eco1/6_final.odb"]
+
+[[fault]]
+name = "nand_off_list"
+build = "sed -i -f tests/cases/nand_xp33.sed build/flow/results/asap7/mca/eco1/6_final.v"
+command = "make audit-final-only FLOW_VARIANT=eco1"
+says = "audit: FAIL: 6_final.v: 1 instances of NAND2xp33_ASAP7_75t_R, off the approved list"
+release = true
+needs = [
+    "build/flow/results/asap7/mca/eco1/1_2_yosys.v",
+    "build/flow/results/asap7/mca/eco1/3_place.odb",
+    "build/flow/results/asap7/mca/eco1/4_cts.odb",
+    "build/flow/results/asap7/mca/eco1/5_1_grt.odb",
+    "build/flow/results/asap7/mca/eco1/5_4_eco.odb",
+    "build/flow/results/asap7/mca/eco1/5_5_repair.odb",
+    "build/flow/results/asap7/mca/eco1/5_route.odb",
+    "build/flow/results/asap7/mca/eco1/6_final.odb",
+    "build/flow/results/asap7/mca/eco1/6_final.v"]
