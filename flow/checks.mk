@@ -11,14 +11,17 @@ CHECK_THREADS := 2
 .PHONY: scan-shift-only check-floorplan-final-only audit-final-only
 
 # Scan shift simulation of the final netlist, chain order against the flow's
-# report. Stop when the report is missing, because the trace would skip the
-# comparison and still pass.
+# report. An ECO keeps the chains of the layout it started from, so give it
+# that layout's report in SCAN_REPORT. Stop when the report is missing,
+# because the trace would skip the comparison and still pass.
+SCAN_REPORT ?= $(CHECK_REPORTS)/scan_chains.txt
+
 scan-shift-only:
 	@echo "flow: scan shift simulation, $(FLOW_VARIANT) final netlist"
-	@if [ ! -f $(CHECK_REPORTS)/scan_chains.txt ]; then \
-		echo "flow: FAIL: no chain report $(CHECK_REPORTS)/scan_chains.txt"; exit 1; \
+	@if [ ! -f $(SCAN_REPORT) ]; then \
+		echo "flow: FAIL: no chain report $(SCAN_REPORT)"; exit 1; \
 	fi
-	@SCAN_REPORT=$(CHECK_REPORTS)/scan_chains.txt tests/scan_shift.sh $(CHECK_RESULTS)/6_final.v
+	@SCAN_REPORT=$(SCAN_REPORT) tests/scan_shift.sh $(CHECK_RESULTS)/6_final.v
 
 # Floorplan check of the final database
 check-floorplan-final-only:
@@ -27,7 +30,8 @@ check-floorplan-final-only:
 		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(CURDIR)/$(CHECK_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 
-# Cell audit of every stage of the finished layout
+# Cell audit of every stage of the finished layout. FLOW_STAGES names the
+# stages of a layout made another way, such as an ECO's.
 audit-final-only:
 	@echo "flow: cell audit of every stage, $(FLOW_VARIANT)"
 	@AUDIT_LIST=$(CELL_LISTS)/approved.txt \

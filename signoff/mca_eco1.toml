@@ -99,11 +99,12 @@ reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed re
 patch = "eco/faults/clear_wins.patch"
 fails = "bench:run/test=counter_clear"
 
-# Own checks of the ECO layout, each on one damaged file
+# Own checks of the ECO layout, each on one damaged file. The ECO keeps the
+# scan chains of release 1.0 and has stages of its own.
 [[fault]]
 name = "scan_inputs_swapped"
-build = "python3 tests/faults/scan_inputs_swapped.py build/flow/results/asap7/mca/eco1/6_final.v build/flow/reports/asap7/mca/eco1/scan_chains.txt"
-command = "make scan-shift-only FLOW_VARIANT=eco1"
+build = "python3 tests/faults/scan_inputs_swapped.py build/flow/results/asap7/mca/eco1/6_final.v build/flow/reports/asap7/mca/base/scan_chains.txt"
+command = "make scan-shift-only FLOW_VARIANT=eco1 SCAN_REPORT=build/flow/reports/asap7/mca/base/scan_chains.txt"
 says = "chain 1: ends on scan_out_gate_3"
 release = true
 needs = ["build/flow/results/asap7/mca/eco1/6_final.v"]
@@ -119,16 +120,12 @@ needs = ["build/flow/results/asap7/mca/eco1/6_final.odb"]
 [[fault]]
 name = "nand_off_list"
 build = "sed -i -f tests/cases/nand_xp33.sed build/flow/results/asap7/mca/eco1/6_final.v"
-command = "make audit-final-only FLOW_VARIANT=eco1"
+command = "make audit-final-only FLOW_VARIANT=eco1 FLOW_STAGES='1_2_yosys.v 5_1_patch.odb 5_route.odb 6_final.odb 6_final.v'"
 says = "audit: FAIL: 6_final.v: 1 instances of NAND2xp33_ASAP7_75t_R, off the approved list"
 release = true
 needs = [
     "build/flow/results/asap7/mca/eco1/1_2_yosys.v",
-    "build/flow/results/asap7/mca/eco1/3_place.odb",
-    "build/flow/results/asap7/mca/eco1/4_cts.odb",
-    "build/flow/results/asap7/mca/eco1/5_1_grt.odb",
-    "build/flow/results/asap7/mca/eco1/5_4_eco.odb",
-    "build/flow/results/asap7/mca/eco1/5_5_repair.odb",
+    "build/flow/results/asap7/mca/eco1/5_1_patch.odb",
     "build/flow/results/asap7/mca/eco1/5_route.odb",
     "build/flow/results/asap7/mca/eco1/6_final.odb",
     "build/flow/results/asap7/mca/eco1/6_final.v"]
