@@ -45,6 +45,7 @@ function:
 include flow/flow.mk
 include flow/view_checks.mk
 include eco/eco.mk
+include flow/checks.mk
 
 # Small copy of the placed layout picture for the README (ImageMagick)
 picture: build/flow/place.checked

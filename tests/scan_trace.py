@@ -149,7 +149,7 @@ def compare_report(path, chains, errors):
         with open(path) as report:
             lines = [line.split() for line in report if line.strip()]
     except OSError:
-        print(f"scan trace: no chain report at {path}, comparison skipped")
+        errors.append(f"chain report {path} can't be read, so the order is not compared")
         return
     listed = defaultdict(list)
     for fields in lines:
