@@ -80,7 +80,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, `make eco-function`, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
 | `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` undoes the fix of one review finding. It takes about 6.5 minutes at `-j 2` and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
@@ -88,7 +88,11 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
-| `make signoff` | everything from a clean checkout to GDS, the bump feed points, the whole `signoff run` with `--record`, then `make own-checks`, `make views`, `make view-checks`, `make view-checks-bad` and `make picture-final`. It builds at 12 threads, the count at which the released layout was made, unless `FLOW_THREADS` is given (3 h 7 min in release_da4e6e9, 1 h 23 min of it in detailed routing, up to 30 GB) |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make eco-signoff`. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (release 1.0 alone took 3 h 7 min in release_da4e6e9, 1 h 23 min of it in detailed routing, up to 30 GB) |
+| `make eco-copy` | the patched copy of the RTL and testbench for ECO 1 in `build/eco1/src`, made from `rtl/`, `tb/` and the patches in `eco/` |
+| `make eco-function` | `signoff run signoff/mca_eco1.toml --only lock,design,bench` on that copy (part of `make test`) |
+| `make eco1` | ECO 1 alone on an existing release 1.0 layout: synthesis of the patched RTL, the changed registers and their cones (`eco/changed_registers.sh`, `eco/cones.tcl`), the patch of the routed database (`eco/patch.tcl`), detailed routing and fill (`eco/route.tcl`), the final database, netlist, parasitics and GDS in `build/flow/results/asap7/mca/eco1` |
+| `make eco-signoff` | `make eco1`, the whole `signoff run signoff/mca_eco1.toml` with `--record`, then the own checks, the views (in `build/eco1/views`), the view checks and the pictures on the ECO's layout |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
@@ -210,9 +214,13 @@ clean_3172969).
   for the acknowledge (R3) passes `test=fab_reset` while S3's 16-cycle hold
   is kept, because the core half ends any access well within the hold. The
   fault `r3_no_wait` therefore drops S3's wait too, and the check of the
-  hold's timing catches it. R4 is a timing property, and the scan shift,
-  floorplan and cell audit checks need a built layout, so none of them has a
-  fault.
+  hold's timing catches it. R4 is a timing property and has no fault. The
+  scan shift, floorplan and cell audit checks each have a fault that
+  damages one file of the finished layout in the copy (two scan inputs
+  exchanged in the final netlist, a check-bit SRAM moved 1.08 um, one cell
+  changed to one off the approved list), run only with `--release`, since
+  they need the finished layout; `signoff run --only faults` without
+  `--release` caught all three on the release 1.0 build.
 - One mutant survives: `u_table.s1_read_q` stuck at 1 (run full_60325d1).
   A formal check of the table unit (`make mutant-proof`, files in
   `tests/formal/`) shows why no bench test kills it. At the unit's own
@@ -250,19 +258,26 @@ clean_3172969).
   capacitance, so its clock-to-output arcs are 5.8 to 13.2 ps later than
   the block's own timing (release_da4e6e9). The abstract obstructs M1 to
   M9 over the whole die,
-  the keep-out included. The models' `area` line has no closing semicolon,
-  as OpenSTA writes it. The SPEF, the GDS and the two constraint files are
+  the keep-out included. OpenROAD's `write_timing_model` writes the
+  models' `area` line without its closing semicolon; `flow/views.tcl`
+  closes it, and the model check parses each model strictly and fails a
+  copy without it. The SPEF, the GDS and the two constraint files are
   not covered by a view check.
-- The flow's stage targets decide by file dates, and the functional SDC is
-  an input of synthesis, so an edited constraint file makes any stage
-  target, `make own-checks` included, rebuild from synthesis. On a finished
-  layout, check with `make -n` first, or run the own checks' steps through
-  `$FLOW_HOME`'s `run` target, as was done for full_aac10d4 and
-  full_8c7a2c6. In release_da4e6e9 the GDS merge ran four more times in
-  the steps of `make signoff` that come after the sign-off run, from the
-  same final DEF, so the GDS on disk is a later merge than the one the
-  sign-off run read; the cause was not traced. The release run read the
-  last merge.
+- Each stage of the flow and of the ECO runs when the content of its
+  inputs changes (`scripts/stamp.sh`, stamps in `build/flow/stamps`): the
+  RTL, the settings, the hooks and scripts that the stage reads, the
+  constraints, the don't-use list, the ORFS command line with its thread
+  count, ORFS, the platform, the tool versions and the stage before. A
+  build without stamps, such as one made before them, is built again from
+  synthesis, since nothing in it records what it was made from; the ECO's
+  first stage reads the release 1.0 database by its content instead, so it
+  can start from such a build. The stamps are coarse: an edit to
+  `flow/config.mk` runs every stage again, and an edit to `flow/flow.mk`
+  runs the placement check, the timing ECO and the final stage again. They
+  were tested with dry runs and a stand-in for ORFS on a copy of the
+  release 1.0 tree, and by the ECO stages of this session, not by a whole
+  build. The steps that read a finished layout (`make own-checks`,
+  `make views`) make it first unless `POST_NEEDS` is set empty.
 - The implementation flow keeps the hold checks between `core_clk` and
   `fab_clk` (they match shift mode's), while sign-off's functional mode drops
   them as asynchronous. A stage's saved constraints keep the exceptions of
