@@ -162,3 +162,27 @@ eco-signoff: eco1
 	$(MAKE) --no-print-directory eco-view-checks || status=1; \
 	$(MAKE) --no-print-directory eco-picture || status=1; \
 	exit $$status
+
+# DRC of the ECO's layout on further draws of windows, one seed a run, until
+# every window of the die has been drawn or DRC_SEEDS_MAX is reached. The
+# whole sign-off run's own draw counts first. Each draw's windows and the
+# running total go to build/eco1/drc_windows.txt.
+DRC_SEEDS_MAX ?= 40
+ECO_SIGNOFF_OUT := build/signoff/mca-eco1
+
+.PHONY: eco-drc-seeds
+
+eco-drc-seeds:
+	@status=0; folders="$(ECO_SIGNOFF_OUT)/drc"; \
+	for seed in $$(seq 2 $(DRC_SEEDS_MAX)); do \
+		echo "eco: drc, seed $$seed"; \
+		signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(FLOW_THREADS) \
+			--out build/signoff/eco1_drc_seed$$seed > build/signoff/eco1_drc_seed$$seed.log 2>&1; \
+		grep -E "^(PASS|FAIL|N/A) +drc|violations" build/signoff/eco1_drc_seed$$seed.log | head -3; \
+		grep -q "^PASS  drc" build/signoff/eco1_drc_seed$$seed.log || status=1; \
+		folders="$$folders build/signoff/eco1_drc_seed$$seed/drc"; \
+		$${PYTHON_EXE:-python3} scripts/drc_windows.py $$folders > $(ECO_BUILD)/drc_windows.txt || { status=1; break; }; \
+		tail -2 $(ECO_BUILD)/drc_windows.txt | head -1; \
+		if grep -q "windows drawn, 0 never" $(ECO_BUILD)/drc_windows.txt; then break; fi; \
+	done; \
+	exit $$status

@@ -294,10 +294,6 @@ check_placement -verbose
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach inst $added {
-    lassign [location $inst] x y
-    puts $changes "added [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-}
 
 # Route again every net whose pins changed
 set rerouted [dict create]
@@ -321,12 +317,82 @@ dict for {name net} $rerouted {
     puts $changes "rerouted $name"
 }
 global_route -end_incremental
-puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size $rerouted] nets to route again"
+
+# Size up the new cells whose output slew is over 200 ps on the global
+# routes. Synthesis drove their loads through buffers, which the cones leave
+# out, and in a first patch two of them reached 310 ps against the kit's
+# 320 ps limit.
+set ::clock_tree_built 1
+source $::env(MCA_SDC)
+estimate_parasitics -global_routing
+proc output_slew {inst} {
+    set slew 0
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+proc drive {text} {
+    if {[regexp {^xp([0-9]+)} $text -> fraction]} { return "0.$fraction" }
+    regexp {^x([0-9]+)(p([0-9]+))?} $text -> whole - fraction
+    expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}
+}
+proc stronger_masters {master} {
+    set pattern {^(.*?)(xp[0-9]+|x[0-9]+(p[0-9]+)?f?)(_ASAP7_75t_(R|L|SL))$}
+    if {![regexp $pattern [$master getName] -> family strength - flavor]} {
+        return {}
+    }
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {[dont_use $name]} { continue }
+            if {![regexp $pattern $name -> other_family other_strength - other_flavor]} { continue }
+            if {$other_family ne $family || $other_flavor ne $flavor} { continue }
+            if {[drive $other_strength] <= [drive $strength]} { continue }
+            lappend masters [list [drive $other_strength] $name]
+        }
+    }
+    lmap entry [lsort -real -index 0 $masters] { lindex $entry 1 }
+}
+global_route -start_incremental
+set resized 0
+foreach inst $added {
+    set slew [output_slew $inst]
+    if {$slew <= 200} { continue }
+    set before [[$inst getMaster] getName]
+    foreach name [stronger_masters [$inst getMaster]] {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -global_routing
+        if {[output_slew $inst] <= 200} { break }
+    }
+    puts "eco: [$inst getName] from $before to [[$inst getMaster] getName], output slew [format %.1f $slew] to [format %.1f [output_slew $inst]] ps"
+    puts $changes "resized [$inst getName] $before [[$inst getMaster] getName]"
+    incr resized
+}
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+foreach inst $added {
+    lassign [location $inst] x y
+    puts $changes "added [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed, $resized of the new ones sized up, [dict size $rerouted] nets to route again"
 close $changes
 
 # Judge timing on the global routes, slow corner for setup, fast for hold
-set ::clock_tree_built 1
-source $::env(MCA_SDC)
 estimate_parasitics -global_routing
 puts "eco: worst slack on the global routes"
 report_worst_slack -max
