@@ -179,16 +179,38 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 
-# Connect each leaf pin to the nearest net of its buffer tree
+# Connect each leaf pin to the nearest net of its buffer tree, through one
+# buffer beside that net's driver. The buffer keeps the new loads and their
+# wire off the existing net: joined straight to it in a first patch, they
+# slowed the flip-flop that drives u_table.corr_event and its hold buffer
+# by 40 ps on the way to corr_q[31], which then missed setup by 15.6 ps on
+# the global routes.
+set leaf_loads [dict create]
 dict for {name cell} $eco_cells {
     set inst [dict get $cells $name]
     lassign [dict get $position [$inst getName]] x y
     foreach {pin net_name} [lindex $cell 1] {
         if {[dict exists $leaf_nets $net_name]} {
-            [$inst findITerm $pin] connect [nearest_net [dict get $leaf_nets $net_name] $x $y]
+            set net [nearest_net [dict get $leaf_nets $net_name] $x $y]
+            dict lappend leaf_loads [$net getName] [$inst findITerm $pin]
         }
     }
 }
+set count 0
+dict for {net_name loads} $leaf_loads {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco1_leaf_buffer_$count]
+    set output [odb::dbNet_create $block eco1_leaf_net_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+        $load connect $output
+    }
+    lappend added $buffer
+    dict set position [$buffer getName] [net_source $net]
+    incr count
+}
+puts "eco: $count leaf buffers"
 
 # Remove the gates that no longer drive anything
 proc has_load {net} {
