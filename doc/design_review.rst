@@ -137,8 +137,9 @@ First review
      - The north row leaves the keep-out's column free, two banks on each
        side.
      - the floorplan check; congestion at global route
-     - none, because the floorplan check needs a placed layout. Its bad
-       input is ``tests/cases/floorplan_damage.tcl``.
+     - ``sram_moved`` (bank 2's check-bit SRAM moved 1.08 um east in the
+       final database, caught by the floorplan check), run with
+       ``--release`` only, because it needs the finished layout
    * - R13
      - minor
      - Credit 65535 plus a return was compared as 65735 while the counter

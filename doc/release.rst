@@ -1,12 +1,17 @@
-mca release 1.0
-===============
+mca releases
+============
+
+@@RELEASE11@@
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``mca``, the multicast admission stage of one ingress
 pipe, to chip integration as a routed hard block on ASAP7 with 18 SRAM
 macros, closed at 1.0 GHz at the slow corner on the approved cell list.
 
 Commit and run
---------------
+~~~~~~~~~~~~~~
 
 The release is the design and flow of commit ``da4e6e9``. Run
 release_da4e6e9 built it from a clean checkout of that commit with
@@ -29,7 +34,7 @@ and the documents, these notes among them. They change no input of the flow, so 
 of them builds the same layout at 12 threads.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +79,7 @@ on it; their sections Clocks and Power give the clock insertion, skew and
 the supply.
 
 Figures
--------
+~~~~~~~
 
 The figures are those of the README's targets table, all from run
 release_da4e6e9 unless the entry names another run. Sign-off's own figures
@@ -164,7 +169,7 @@ are in ``runs/signoff.csv``.
      - 100% and 95%, one survivor, listed below (sign-off, run release_da4e6e9)
 
 Checks of the release run
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check of the release run and of ``make signoff`` ran on the layout
 of release_da4e6e9:
@@ -194,7 +199,7 @@ What the checks leave out is listed under each view in the integration
 notes, section Views, and below.
 
 Known weaknesses and open items
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold in scan shift mode at the fast corner is +4.8 ps on one port path,
   ``scan_in[4]`` to the head of scan chain 4, under the 10 ps that the

@@ -99,11 +99,12 @@ eco-patch: eco-cones
 eco-route: eco-patch
 	@echo "eco: detailed routing and fill"
 	@$(call stamp,begin,eco1-route) --after eco1-patch $(STAMP_ECO) \
-		--files eco/route.tcl $(FLOW_RESULTS)/5_route.sdc \
+		--files eco/route.tcl eco/route_again.txt $(FLOW_RESULTS)/5_route.sdc \
 		--results $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc \
 		--outputs $(ECO_LOGS)/eco_3_* $(ECO_REPORTS)/5_route_drc.rpt* $(ECO_RESULTS)/maze.log
 	@if $(call stamp_changed,eco1-route); then \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route && \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route \
+			ECO_ROUTE_AGAIN=$(CURDIR)/eco/route_again.txt && \
 		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
 	fi
 	@$(call stamp,record,eco1-route)

@@ -88,11 +88,39 @@ from = ["u_bridge.br_rdata", "u_bridge.br_err"]
 to = ["u_ahb.rdata_q", "u_ahb.ahb_hresp", "u_ahb.rdvalid_q", "u_ahb.ready_q"]
 reason = "read data and error held by the core half while its acknowledge is high, taken by the AHB slave on the synchronized acknowledge"
 
-# Layout frozen at release 1.0
+# Layout frozen at release 1.0. The 21 gates under except fed only the D
+# pins of the 18 changed counter flip-flops in release 1.0 and drive
+# nothing after the patch, which removes them.
 [frozen]
 start = "build/flow/results/asap7/mca/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed release 1.0 layout"
+except = ["_099795_", "_099842_", "_099879_", "_099918_", "_099954_", "_099990_", "_100026_",
+    "_100065_", "_100102_", "_100138_", "_100174_", "_100211_", "_100247_", "_100305_",
+    "_100341_", "_100669_", "_100670_", "_100671_", "_100672_", "_100673_", "_100821_"]
+reason = "ECO 1 changes the next state of 18 counter flip-flops on the routed release 1.0 layout; the dead gates of their old next-state logic are removed"
+
+# Size of the change, each bound derived in the run record from what the
+# patch needs
+[[goal]]
+figure = "cells_added"
+max = 183
+
+[[goal]]
+figure = "cells_removed"
+max = 21
+
+[[goal]]
+figure = "nets_rerouted"
+max = 251
+
+# Margins of release 1.0 held
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
 
 # The directed case of the ECO must catch the release 1.0 rule
 [[fault]]
