@@ -236,10 +236,12 @@ timing of a chip with this block has been run here.
 Views
 -----
 
-``make views`` writes the views of the finished layout to ``build/views``.
-They are build output and are not committed. You can make them again from
-the final results with ``make views`` and then check them against the final
-layout with ``make view-checks``.
+``make eco-views`` writes the views of release 1.1, the layout of ECO 1,
+to ``build/eco1/views``, and ``make eco-view-checks`` checks them against
+that layout. ``make views`` and ``make view-checks`` do the same for
+release 1.0's layout in ``build/views``. The views are build output and are
+not committed. The table below names the release 1.0 files; the ECO's are
+made from ``build/flow/results/asap7/mca/eco1`` in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +282,9 @@ layout with ``make view-checks``.
      - ``make views``, one session for each corner (``write_timing_model``)
      - chip timing with the block as one cell
      - ``scripts/check_timing_model.tcl`` runs each corner in a session of
-       its own. It checks that every port has its arcs, and that the setup
+       its own. It parses the model strictly, so that a missing semicolon,
+       an unbalanced brace or an unparsed statement fails it. It checks
+       that every port has its arcs, and that the setup
        of ``in_desc`` and ``pool_req_valid`` and the clock to output of
        ``out_valid`` and ``ahb_hreadyout`` are within 3% (at least 5 ps) of
        the block's own timing on the final layout. The values of the other

@@ -1,7 +1,138 @@
 mca releases
 ============
 
-@@RELEASE11@@
+Release 1.1, not yet made
+-------------------------
+
+Release 1.1 is to be release 1.0 with one late change to the register block,
+made as ECO 1 on the routed database of release 1.0. A write that clears a
+``DROP[i]`` counter or ``CORR_COUNT`` at the edge where the counter
+increments now leaves that edge's increment in the counter: a drop counter
+reads 1 after the clear, and ``CORR_COUNT`` reads the number of words
+corrected at that edge. Release 1.0 cleared the counter to zero and lost
+the increment. The interface document, section Where requests meet, gives
+the rule. Ports, register map, pipeline, latency, pin order, floorplan,
+clock tree and every other cell's place are those of release 1.0.
+
+Status
+~~~~~~
+
+Run eco1_eacba87 made the ECO's layout with ``make eco1`` of commit
+``eacba87`` on the release 1.0 build of run release_da4e6e9, at the pinned
+12 threads, and ran the steps of ``make eco-signoff`` on it. The whole
+``signoff run signoff/mca_eco1.toml`` gave SIGNOFF FAIL with 29 checks
+passed and two of its nine goals missed: the functional hold at FF is
++9.29 ps against the +10 ps that release 1.0 kept, and the router routed
+1,136 nets again where the patch changed 251. Both stand in
+``signoff/pending`` with their causes, so a ``--release`` run would fail
+on them, and none was made: release 1.1 is not made yet. Every own check
+and view check passed on the ECO's layout. The run's record is
+``runs/eco1_eacba87.rst``.
+
+ECO 1 changes the next state of 18 flip-flops (``u_regs.corr_q[0]``,
+``u_regs.corr_q[1]`` and bit 0 of each of the sixteen drop counters). The
+patch adds 137 cells, 136 of them the gates of the new next-state logic and
+one hold buffer at the head of scan chain 4, and 46 buffers that keep the
+new loads off the existing nets, removes 21 dead gates of the old logic and
+routes 251 nets whose pins changed. Its sign-off configuration,
+``signoff/mca_eco1.toml``, includes the same locked limits, holds ports,
+pins, pin order, outline, clock tree and placement to release 1.0's final
+database with the ``[frozen]`` table, bounds the size of the change, and
+requires the margins of release 1.0 (setup at SS at least +20 ps,
+functional hold at FF at least +10 ps).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (release_da4e6e9)
+     - ECO 1 (eco1_eacba87)
+   * - setup slack, func SS / TT / FF
+     - +21.9 / +137.4 / +153.4 ps
+     - +21.9 / +137.5 / +153.5 ps
+   * - hold slack, func SS / TT / FF
+     - +28.3 / +18.7 / +10.0 ps
+     - +27.5 / +17.9 / +9.3 ps
+   * - hold slack, shift SS / TT / FF
+     - +24.8 / +16.4 / +4.8 ps
+     - +24.4 / +17.1 / +9.3 ps
+   * - placed cells
+     - 77,986
+     - 78,148
+   * - cell area
+     - 9,094.1 um2
+     - 9,107.0 um2
+   * - wire length
+     - 592,102 um
+     - 593,452 um
+   * - router markers, DRC violations
+     - 0, 0
+     - 0, 0
+   * - IR drop VDD, power (estimates)
+     - 1.95%, 93.8 mW
+     - 1.95%, 93.8 mW
+   * - ``core_clk`` skew SS, clock slew TT
+     - 93.1 ps, 59.3 ps
+     - 93.9 ps, 59.4 ps
+   * - bench runs, coverage, mutants
+     - 11 runs, 100% / 100%, 100% / 95%
+     - 12 runs, 100% / 100%, 100% / 95%
+
+
+DRC coverage
+~~~~~~~~~~~~
+
+@@DRC@@
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout builds release 1.0 and signs it off,
+then applies ECO 1 and signs it off. ``make final`` alone builds release
+1.0's layout, since its RTL, testbench and flow are those of commit
+``da4e6e9`` (the stamps decide when a stage runs, and no command of a stage
+changed); ``git checkout da4e6e9`` and ``make signoff`` give release 1.0
+with its own documents. ``make eco1`` runs ECO 1 alone on an existing
+release 1.0 layout.
+
+Fixed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing models close their ``area`` line with a semicolon, and the
+  model check parses each model strictly.
+- The scan shift simulation, the floorplan check and the cell audit each
+  have a fault on a damaged file of the finished layout (``--release``
+  runs only).
+- Each stage of the flow and of the ECO runs when the content of its inputs
+  changes.
+- The scan trace fails when the flow's chain report can't be read, and
+  the clock report's bad-input check requires the reason it must fail for.
+- The hold buffer at the head of scan chain 4 took the ``scan_in[4]``
+  path above +10.1 ps at FF in shift mode (+4.8 ps in release 1.0).
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two missed goals of the ECO above. The hold miss needs a close of
+  threshold swaps on the ECO's routed database, as release 1.0's flow
+  runs; the reroute count needs the changed nets routed alone with every
+  other net held as fixed wiring. Neither has been tried.
+- Shift-mode hold at FF is +9.3 ps, under the project's 10 ps aim, now on
+  the functional paths of the first item rather than on ``scan_in[4]``.
+- ``make signoff`` of a clean checkout with the stamped flow and the ECO
+  has not been run.
+- The cones are copied whole from the new synthesis, so logic that release
+  1.0 already holds is built again (136 cells for 18 flip-flops).
+- The directed test pins the edge at which a write takes effect through
+  the unchanged rule of ``DEQ_ERR``, assuming that every core-side
+  register write of the same timing takes effect at the same edge. The
+  bench is at sign-off's limit of 12 runs.
+- The weaknesses of release 1.0 below that are not listed as fixed above
+  still hold.
 
 Release 1.0
 -----------

@@ -1,36 +1,41 @@
-# Picture of the area that ECO 1 changed
+# Picture of the cells and wires that ECO 1 added
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 
-# Frame the new cells with a margin of 5 um
-set dbu [$block getDbUnitsPerMicron]
-set x_min 1e9
-set y_min 1e9
-set x_max -1e9
-set y_max -1e9
+# Keep the ECO's cells, their nets' wires and the SRAMs in this session
+# alone, so that the picture shows where the change lies on the die. The
+# database on disk is not written.
+set kept_nets [dict create]
 set count 0
 foreach inst [$block getInsts] {
-    if {![string match "eco1_*" [$inst getName]]} { continue }
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-    incr count
+    if {[string match "eco1_*" [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set kept_nets [[$iterm getNet] getName] 1
+            }
+        }
+        incr count
+    }
 }
 if {$count == 0} {
     puts "area_image: FAIL: no ECO cell in the database"
     exit 1
 }
-set area [list [expr {$x_min / $dbu - 5}] [expr {$y_min / $dbu - 5}] [expr {$x_max / $dbu + 5}] [expr {$y_max / $dbu + 5}]]
-puts "area_image: $count ECO cells in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
+foreach inst [$block getInsts] {
+    if {![string match "eco1_*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $kept_nets [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "area_image: $count ECO cells and the wires of [dict size $kept_nets] nets"
 
-# Highlight the new cells over the cells and routing
-select -type Inst -name "eco1_*" -highlight 0
-save_image -area $area -width 1600 \
+save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/* false} \
     -display_option {{Misc/Scale bar} true} \
     $::env(FLOW_IMAGE)

@@ -128,7 +128,8 @@ eco-final: eco-route
 ECO_POST = FLOW_VARIANT=$(ECO_VARIANT) XRESET_DESIGN=$(ECO_SOURCE)/design.json \
 	$(MAKE) --no-print-directory POST_NEEDS= CTS_NEEDS= VIEW_CHECK_NEEDS= \
 	FLOW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(ECO_BUILD)/views VIEW_CHECK_BUILD=$(ECO_BUILD)/view_checks \
-	FLOW_STAGES="1_2_yosys.v 5_1_patch.odb 5_route.odb 6_final.odb 6_final.v"
+	FLOW_STAGES="1_2_yosys.v 5_1_patch.odb 5_route.odb 6_final.odb 6_final.v" \
+	CLOCK_BAD_DB=$(FLOW_RESULTS)/4_cts.odb
 
 .PHONY: eco-own-checks eco-views eco-view-checks eco-picture eco-signoff
 

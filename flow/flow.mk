@@ -339,14 +339,23 @@ stage-paths-final: $(POST_NEEDS)
 		STAGE_ODB=6_final.odb STAGE_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
 
 # The clock report must fail on a port register with a late clock
+# The bad input is a clock tree database with one port register's clock
+# delayed. An ECO keeps the tree of the layout it started from, so give it
+# that layout's database in CLOCK_BAD_DB.
+CLOCK_BAD_DB ?= $(FLOW_RESULTS)/4_cts.odb
+
 clock-report-bad: $(CTS_NEEDS)
 	@echo "flow: clock report on a bad input, must fail"
+	@mkdir -p $(FLOW_BUILD)
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_bad \
-			CLOCK_CORNER=slow CLOCK_ODB=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb \
-			CLOCK_EDIT=$(CURDIR)/tests/cases/clock_port_delay.tcl; then \
-		echo "flow: FAIL: the clock report passed a late port register"; exit 1; \
-	else \
+			CLOCK_CORNER=slow CLOCK_ODB=$(CURDIR)/$(CLOCK_BAD_DB) \
+			CLOCK_EDIT=$(CURDIR)/tests/cases/clock_port_delay.tcl > $(FLOW_BUILD)/clock_bad.log 2>&1; then \
+		cat $(FLOW_BUILD)/clock_bad.log; echo "flow: FAIL: the clock report passed a late port register"; exit 1; \
+	elif grep -q "FAIL: core_clk: port register clock pin .* from the mean arrival" $(FLOW_BUILD)/clock_bad.log; then \
+		grep "FAIL" $(FLOW_BUILD)/clock_bad.log; \
 		echo "flow: the clock report failed on the bad input, as it must"; \
+	else \
+		cat $(FLOW_BUILD)/clock_bad.log; echo "flow: FAIL: the clock report stopped for another reason"; exit 1; \
 	fi
 
 # Hand-off views in build/views: GDS, netlist, abstract, parasitics, the

@@ -366,15 +366,27 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker, no hand edit)
      - 9,094 (final)
      - release_da4e6e9.rst
+   * - eco1_eacba87
+     - ``make eco1`` of commit ``eacba87`` (ECO 1, the counter clear keeps the increment of its edge) on the release 1.0 build of release_da4e6e9 at 12 threads, then the steps of ``make eco-signoff``: sign-off FAIL on two of the ECO's goals (hold at FF +9.29 ps, 1,136 nets routed again), own checks and view checks pass; three earlier runs of the stage stopped in detailed routing (two by hand after a fault of the patch showed on the global routes, eco1_709c0eb by DRT-1231)
+     - 78,148 (final)
+     - +0.022 (sign-off, func, SS)
+     - 0
+     - +0.0093 func, +0.0093 shift (FF)
+     - 0
+     - 0 (no router marker)
+     - 9,107 (final)
+     - eco1_eacba87.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-release_da4e6e9, made by ``make picture-final``. ``runs/signoff.csv`` holds
-the figures that the whole sign-off run of ``make signoff`` in
-release_da4e6e9 recorded; before it, the file held those of clean_3172969,
+release_da4e6e9, made by ``make picture-final``, and ``runs/eco1_area.png``
+shows the cells and wires that ECO 1 added in run eco1_eacba87.
+``runs/signoff.csv`` holds the figures that the whole sign-off run of
+``make signoff`` in release_da4e6e9 recorded for ``mca``, and those that
+the sign-off run of eco1_eacba87 recorded for ``mca-eco1``; before it, the file held those of clean_3172969,
 against which the release run's record check compared. The runs
 full_9b3425f, full_376aed7, clean_92fd79d, resume_c51f968 and
 clean_708df7c had recorded the same figures as each other, of an earlier

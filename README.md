@@ -11,35 +11,57 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
+## ECO 1 and release 1.1, not yet made
+
+Release 1.1 is to be release 1.0 with ECO 1, one late change to the
+register block: a write that clears a `DROP[i]` counter or `CORR_COUNT` at
+the edge where the counter increments now leaves that edge's increment in
+the counter, where release 1.0 cleared it to zero (the interface document,
+section Where requests meet). The change is made as an ECO on the routed
+database of release 1.0 and changes nothing else: ports, register map,
+pipeline, latency, pin order, floorplan, clock tree and the place of every
+other cell are release 1.0's. Release 1.0's RTL and testbench are locked
+and unchanged; the RTL and testbench changes are patches in `eco/` that
+`make eco-copy` applies to a copy, and `make eco1` carries the change into
+the layout (`eco/`, described in the run record).
+
+Run eco1_eacba87 made the ECO's layout with `make eco1` of commit
+`eacba87` on the release 1.0 build of run release_da4e6e9, at the default
+12 threads, and ran the steps of `make eco-signoff` on it.
+`signoff run signoff/mca_eco1.toml` gave **SIGNOFF FAIL**, 29 checks
+passed, on two of the ECO's own nine goals: functional hold at FF is
++9.29 ps against release 1.0's +10 ps, and 1,136 nets were routed again
+where the patch changed 251. Both stand in `signoff/pending` with their
+causes, so release 1.1 is not made: no `--release` run was made. The new
+directed test `test=counter_clear` fails on release 1.0's RTL and passes on
+the ECO's, the frozen checks pass (ports, pins, pin order, outline, clock
+tree, placement with the 21 removed gates excepted), setup at SS holds at
++21.9 ps, and every own check and view check passed on the ECO's layout.
+The record is [runs/eco1_eacba87.rst](runs/eco1_eacba87.rst), the picture
+of the change [runs/eco1_area.png](runs/eco1_area.png), and the release
+notes' first part gives the before-and-after table and the DRC coverage.
+
+`make signoff` of a clean checkout, which builds and signs off release 1.0
+and then ECO 1, has not been run with the stamped flow. To rebuild release
+1.0 alone, run `make final` (its flow and RTL are those of `da4e6e9`) or
+check out `da4e6e9` and run `make signoff`. The targets table below and
+the picture above are those of release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit `da4e6e9`. Run release_da4e6e9 built it from a clean
-checkout of that commit with `make signoff` at the default of 12 threads,
-with no hand edit, and then ran `signoff run signoff/mca.toml --release`
-on that build, without `--record`, against the commit's own
-`runs/signoff.csv` (the figures of the run before, clean_3172969), so that
-the record check compared the two. The release run gave **SIGNOFF PASS** with 30 checks passed,
-among them the lock check, the die-area goal, the seven faults and the
-record check, with nothing pending; a second release run with the
-project's own row for the missed hold aim (below) in `signoff/pending`
-gave the same verdict. Every own check and view
-check passed. The release notes are in [doc/release.rst](doc/release.rst)
-and the run's record in [runs/release_da4e6e9.rst](runs/release_da4e6e9.rst).
-The commits after `da4e6e9` add the run's records, its figures in
-`runs/signoff.csv`, the picture, the documents and the pending row, and
-change no input of the flow.
-
-The figures below come from release_da4e6e9 unless the source names another
-run (records in [runs/](runs/runs.rst)). The picture is of its final
-layout. One aim of the closure work is missed: hold in scan shift mode at
-the fast corner is +4.8 ps on one port path, under the 10 ps that the block
-keeps elsewhere (see the open items).
+Release 1.0 is commit `da4e6e9`. Run release_da4e6e9 built it from a
+clean checkout of that commit with `make signoff` at the default of 12
+threads, with no hand edit, and `signoff run signoff/mca.toml --release`
+on that build gave **SIGNOFF PASS** with 30 checks passed. Its record is
+[runs/release_da4e6e9.rst](runs/release_da4e6e9.rst) and its notes are
+the second part of the release notes.
 
 The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
 `8efff6b`: the 64 sticky dequeue error bits of the register block run on
 the free clock, because the gate enabled by the OR of all 64 slices' errors
 missed setup by 33 ps in run full_aac10d4 and repair at three stages could
-not close it.
+not close it. Since release 1.0 the RTL and testbench are locked, and a
+change is made as an ECO.
 
 ## Targets and results
 
@@ -123,20 +145,34 @@ clean_3172969).
 
 ## Open items and known weaknesses
 
-- Hold in scan shift mode at the fast corner is +4.8 ps in
-  release_da4e6e9, under the 10 ps that the block keeps on every other
-  path, on one port path: `scan_in[4]` through a hold buffer and the port
-  buffer to the head of scan chain 4 (`g_dest[15].g_slice.u_dest.depth[5]`),
-  whose clock comes 41 ps after the mean arrival at that corner. Global
-  route's hold repair left it at 15 ps or more; the routed wires took it
-  to 4.5 ps in the flow's timing, and the ECO cannot mend it, since both
-  cells are at the slowest threshold already and the ECO adds no cell. Its
-  input delay is a budget counted from the mean clock arrival, so the
-  chip's own path to `scan_in[4]` decides the real margin. Sign-off passes
-  it; the aim is not met, and `signoff/pending` holds it as a row of the
-  project's own (`mca-aim:hold_shift_ff`), which sign-off does not judge. Mending it needs a hold buffer added on the
-  routed database with an incremental route, or a larger hold margin on
-  the scan-in ports before routing; neither has been tried.
+- ECO 1 misses two of its own goals (`signoff/pending`, run
+  eco1_eacba87). Functional hold at FF is +9.29 ps against release 1.0's
+  +10 ps: the detailed router's later passes moved wires near its markers,
+  and the `u_in.s0_info` to `u_table.s1_info_q` paths, which release 1.0
+  held at +10.0 ps, lost 0.5 to 0.7 ps. A close of threshold swaps on the
+  ECO's routed database, as release 1.0's flow runs, would mend it and has
+  not been added. The router routed 1,136 nets again where the patch
+  changed 251, ripping up nets near its own markers; routing the changed
+  nets alone with every other net held as fixed wiring has not been tried.
+  Release 1.1 waits on both.
+- Hold in scan shift mode at the fast corner was +4.8 ps in
+  release_da4e6e9, under the 10 ps aim, on `scan_in[4]` to the head of
+  scan chain 4. ECO 1 adds a hold buffer there, which takes that path
+  above +10.1 ps, but the ECO's worst shift hold at FF is +9.3 ps on the
+  functional paths of the item above, which shift mode times too. The aim
+  stands in `signoff/pending` as a row of the project's own
+  (`hold_shift_ff`), which sign-off does not judge.
+- DRC: sign-off checks a draw of the die's 368 windows in each run, and
+  further seeds draw others; the windows drawn on the ECO's layout so far
+  are listed in the release notes, section DRC coverage. The draws favour
+  the middle of the die, and not every window has been drawn.
+- The ECO copies the changed registers' cones whole from a new synthesis,
+  so logic that release 1.0 already holds is built again (136 cells for
+  the 18 flip-flops), and 46 buffers keep the new loads off the existing
+  nets. The directed test `test=counter_clear` pins the edge at which a
+  write takes effect through the unchanged rule of `DEQ_ERR`, assuming
+  that every core-side register write of the same timing takes effect at
+  the same edge; the bench is at sign-off's limit of 12 runs.
 - The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
   by latency and 40 um gate clustering (commit `da4e6e9`), which took the
   final skew at SS from 115.7 ps (clean_3172969) to 93.1 ps and put the
