@@ -236,9 +236,9 @@ timing of a chip with this block has been run here.
 Views
 -----
 
-``make eco-views`` writes the views of release 1.1, the layout of ECO 1,
-to ``build/eco1/views``, and ``make eco-view-checks`` checks them against
-that layout. ``make views`` and ``make view-checks`` do the same for
+``make eco-views`` writes the views of ECO 1's layout, which release 1.1
+is to hand over once it is signed off, to ``build/eco1/views``, and
+``make eco-view-checks`` checks them against that layout. ``make views`` and ``make view-checks`` do the same for
 release 1.0's layout in ``build/views``. The views are build output and are
 not committed. The table below names the release 1.0 files; the ECO's are
 made from ``build/flow/results/asap7/mca/eco1`` in the same way.

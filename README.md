@@ -115,6 +115,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make eco-function` | `signoff run signoff/mca_eco1.toml --only lock,design,bench` on that copy (part of `make test`) |
 | `make eco1` | ECO 1 alone on an existing release 1.0 layout: synthesis of the patched RTL, the changed registers and their cones (`eco/changed_registers.sh`, `eco/cones.tcl`), the patch of the routed database (`eco/patch.tcl`), detailed routing and fill (`eco/route.tcl`), the final database, netlist, parasitics and GDS in `build/flow/results/asap7/mca/eco1` |
 | `make eco-signoff` | `make eco1`, the whole `signoff run signoff/mca_eco1.toml` with `--record`, then the own checks, the views (in `build/eco1/views`), the view checks and the pictures on the ECO's layout |
+| `make eco-drc-seeds` | the DRC check of sign-off on the ECO's layout with seeds 2 and on (`DRC_SEEDS_MAX`, default 40), one run a seed, until every window of the die has been drawn; `scripts/drc_windows.py` maps each run's windows on the die's 23 x 16 grid and writes the running total to `build/eco1/drc_windows.txt` |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
@@ -139,7 +140,8 @@ clean_3172969).
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | flow settings and hooks: floorplan, pin order, power grid, scan swap, reports |
 | `scripts/` | the approved cell list and its audit, the floorplan check |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `eco/` | ECO 1: the RTL and testbench patches, the fault that undoes the RTL patch, and the scripts of the ECO stage |
+| `signoff/` | the sign-off configurations of release 1.0 (`mca.toml`) and of ECO 1 (`mca_eco1.toml`), the specification's limits, the bump feed points and the pending list |
 | `tests/cases/` | bad inputs that the own checks are seen to fail on |
 | `runs/` | the table of runs, their records and the layout picture |
 
