@@ -89,11 +89,10 @@ DRC coverage
 Sign-off's DRC check runs the kit's deck on a draw of the die's 368
 windows (23 x 16, each about 9.7 x 10 um), 74 in each run, and ``--seed``
 draws others. On the ECO's layout the whole sign-off run and
-``make eco-drc-seeds`` with seeds 2 to 5 drew the windows below; each run
-found 0 violations (the stock markers aside).
-``scripts/drc_windows.py`` maps each run's windows from the clipped GDS
-files that the check leaves, and ``runs/eco1_drc_windows.txt`` lists every
-draw's windows and those never drawn.
+``make eco-drc-seeds`` with seeds 2 to 7 each found 0 violations (the stock
+markers aside). ``scripts/drc_windows.py`` maps each run's windows from the
+clipped GDS files that the check leaves, and ``runs/eco1_drc_windows.txt``
+lists the windows of every draw up to seed 6 and those never drawn.
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +121,22 @@ draw's windows and those never drawn.
      - 74
      - 16
      - 185 of 368
+   * - seed 6
+     - 74
+     - 12
+     - 197 of 368
 
-In all, 185 of the 368 windows, 50% of the die, were checked on the ECO's
-layout; 183 were never drawn. The draws favour the middle of the die: no
-window of the west edge's two columns, under the SRAM banks, and few of the
-top and bottom rows came up. The default draw is the same on release 1.0's
-layout, so release 1.0 was checked on 74 windows (20%) in its release run,
-and on 118 with the seed 2 run of this session. Drawing every window needs
-more seeds than this session ran; the runs stopped when the session's
-time for them ran out.
+In all, 197 of the 368 windows, 54% of the die, were checked on the ECO's
+layout through seed 6; 171 were never drawn. Seed 7 passed too, but the
+script put two of its windows on one place, since it places a window by a
+vote of its layers' extents, and stopped, so its windows are not counted.
+The draws favour the middle of the die: of the 32 windows of the west edge's
+two columns, under the SRAM banks, only four came up (0,7, 0,10, 1,7 and
+1,8), and few of the top and bottom rows.
+The default draw is the same on release 1.0's layout, so release 1.0 was
+checked on 74 windows (20%) in its release run, and on 118 with a seed 2
+run of this session, which found 0 violations. Drawing every window needs
+more seeds than this session ran.
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,9 +126,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `c2feb45`, with an empty `HOME`, passed in 23
-minutes (31 minutes for commit `8ca7a1e`, beside the final stages of run
-clean_3172969).
+fresh clone of commit `cbc24fe`, with an empty `HOME`, passed in 34
+minutes, beside DRC runs of the ECO's layout (23 minutes for commit
+`c2feb45` on a quiet machine). The commits after `cbc24fe` change only
+documents, records and `scripts/drc_windows.py`, which CI does not run.
 
 ## Layout of the repository
 
