@@ -5,23 +5,23 @@ SIGNOFF_CONFIG := signoff/mca.toml
 
 .PHONY: test bench lint function picture picture-final xreset mutant-proof signoff own-checks bumps
 
-# Continuous-integration test: lock, design, bench, coverage and mutants, the
-# lock, design and bench of ECO 1 on its patched copy, then the flow through
-# global placement with its own checks and the early sign-off run
-test: function xreset eco-function flow-ci
+# Continuous-integration test: lock, design, bench, coverage and mutants of
+# the patched copy, then the flow through placement with its own checks and
+# the early sign-off run
+test: function xreset flow-ci
 
-# Quick bench run in Verilator, every test
-bench:
-	tb/run.sh
+# Quick bench run in Verilator, every test, on the patched copy
+bench: source
+	$(SOURCE)/tb/run.sh $(addprefix --design ,$(sort $(wildcard rtl/*.sv)))
 
-lint:
+lint: source
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mca \
-		$(shell jq -r '.files[]' design.json) build/tb/kit/asap7_cells.v \
+		$(addprefix $(SOURCE)/,$(sort $(wildcard rtl/*.sv))) build/tb/kit/asap7_cells.v \
 		build/tb/kit/fakeram_256x64.v build/tb/kit/fakeram7_256x34.v tb/models/fakeram7_128x64.v
 
 # Four-state reset simulation in Icarus: no control output unknown after reset
-xreset:
-	tests/xreset.sh
+xreset: source
+	XRESET_DESIGN=$(SOURCE)/design.json tests/xreset.sh
 
 # Formal check of the surviving mutant (u_table.s1_read_q stuck at 1): it
 # must match the original wherever mca samples the table's outputs, and the
@@ -39,12 +39,12 @@ mutant-proof:
 		echo "mutant-proof: FAIL: the stuck-at-0 run ended without a counterexample"; exit 1; \
 	fi
 
-function:
+function: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+include flow/source.mk
 include flow/flow.mk
 include flow/view_checks.mk
-include eco/eco.mk
 include flow/checks.mk
 
 # Small copy of the placed layout picture for the README (ImageMagick)
@@ -81,14 +81,6 @@ own-checks: audit-final
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \
 	exit $$status
 
-# Whole sign-off run of release 1.0's layout, figures recorded in
-# runs/signoff.csv, then ECO 1 on that layout and its own sign-off run,
-# recorded too, with the own checks, the hand-off views with their checks
-# and the layout pictures on the ECO's layout. Each runs even when an
-# earlier one fails. The view checks take the views just written instead of
-# writing them again.
+# Whole sign-off run of the layout, figures recorded in runs/signoff.csv
 signoff: final bumps
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record

@@ -8,15 +8,15 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
 set site_width 0.054
 set row_height 0.27
 
 # Keep-out for the process and thermal monitor: 20 x 20 um centered 40% in from
-# the west edge and 60% up from the south edge, widened to whole sites and rows
-set keepout_x [expr {$core_x0 + 0.4 * $core_width}]
-set keepout_y [expr {$core_y0 + 0.6 * $core_height}]
+# the block's west edge and 60% up from its south edge, widened to whole sites
+# and rows. The edges are those of the die, on which the pins lie.
+set die [$block getDieArea]
+set keepout_x [expr {([$die xMin] + 0.4 * [$die dx]) / double($dbu)}]
+set keepout_y [expr {([$die yMin] + 0.6 * [$die dy]) / double($dbu)}]
 set keepout_x0 [expr {$core_x0 + floor(($keepout_x - 10.0 - $core_x0) / $site_width) * $site_width}]
 set keepout_x1 [expr {$core_x0 + ceil(($keepout_x + 10.0 - $core_x0) / $site_width) * $site_width}]
 set keepout_y0 [expr {$core_y0 + floor(($keepout_y - 10.0 - $core_y0) / $row_height) * $row_height}]

@@ -1,7 +1,8 @@
 # mca implementation flow, synthesis through placement
 
 FLOW_HOME ?= /opt/orfs/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The flow builds the patched copy of the RTL (flow/source.mk)
+RTL_FILES ?= $(addprefix build/src/,$(sort $(wildcard rtl/*.sv)))
 FLOW_BUILD := build/flow
 # The released layout is built at 12 threads. Detailed routing and the
 # repair stages give another layout at another count.
@@ -64,7 +65,7 @@ FLOW_SYNTH_RESULTS := $(addprefix $(FLOW_RESULTS)/,clock_period.txt 1_1_yosys_ca
 	1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
 FLOW_SYNTH_OUTPUTS := $(FLOW_RESULTS)/mem*.json $(FLOW_LOGS)/1_* $(FLOW_REPORTS)/synth_* $(FLOW_OBJECTS)/abc.constr
 
-synth: cells
+synth: cells source
 	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
 	@$(call stamp,begin,synth) $(STAMP_ORFS) \
 		--set "openroad=$$(openroad -version)" "yosys=$$(yosys -V)" \

@@ -63,9 +63,10 @@ proc evaluate {function inputs values} {
     return [expr [subst $expression]]
 }
 
-# Legs of an AND-OR-invert or OR-AND-invert cell, from its function:
-# the minimal input sets that force the output low (AOI) or high (OAI)
-proc legs {function inputs family} {
+# Minimal input sets that force the output low when they are high (the AND
+# terms of an AND-OR-invert cell) or high when they are low (the OR terms of
+# an OR-AND-invert cell), as bit masks over the inputs
+proc forcing_sets {function inputs family} {
     set count [llength $inputs]
     set forcing {}
     for {set mask 1} {$mask < (1 << $count)} {incr mask} {
@@ -83,13 +84,64 @@ proc legs {function inputs family} {
         foreach other $forcing {
             if {$other != $mask && ($other & $mask) == $other} { set smallest 0; break }
         }
-        if {$smallest} {
-            set size 0
-            for {set bit 0} {$bit < $count} {incr bit} { incr size [expr {($mask >> $bit) & 1}] }
-            lappend minimal $size
+        if {$smallest} { lappend minimal $mask }
+    }
+    return $minimal
+}
+
+proc set_size {mask} {
+    set size 0
+    while {$mask} { incr size [expr {$mask & 1}]; set mask [expr {$mask >> 1}] }
+    return $size
+}
+
+proc legs {function inputs family} {
+    return [lsort -integer -decreasing [lmap mask [forcing_sets $function $inputs $family] { set_size $mask }]]
+}
+
+# Whether the output never rises when an input rises
+proc inverting {function inputs} {
+    set count [llength $inputs]
+    for {set mask 0} {$mask < (1 << $count)} {incr mask} {
+        set values {}
+        for {set bit 0} {$bit < $count} {incr bit} { lappend values [expr {($mask >> $bit) & 1}] }
+        if {[evaluate $function $inputs $values]} continue
+        for {set bit 0} {$bit < $count} {incr bit} {
+            if {($mask >> $bit) & 1} continue
+            if {[evaluate $function $inputs [lreplace $values $bit $bit 1]]} { return 0 }
         }
     }
-    return [lsort -integer -decreasing $minimal]
+    return 1
+}
+
+# Whether the sets split into groups with no input in common, that is, whether
+# the terms join at the top of the function
+proc splits {sets} {
+    set groups {}
+    foreach mask $sets {
+        set joined $mask
+        set others {}
+        foreach group $groups {
+            if {$group & $joined} { set joined [expr {$joined | $group}] } else { lappend others $group }
+        }
+        set groups [concat $others [list $joined]]
+    }
+    return [expr {[llength $groups] > 1}]
+}
+
+# Family of a single-output inverting cell with two levels or more, from its
+# function: AND-OR-invert when the AND terms join at the top by an OR, as in
+# A2O1A1O1I, !(A1 A2 C + B C + D), OR-AND-invert when the OR terms join at the
+# top by an AND. A function that splits neither way is judged both ways.
+# NAND, NOR and inverters have one term or one leg and are not compound.
+proc compound_families {function inputs} {
+    if {![inverting $function $inputs]} { return {} }
+    set and_terms [forcing_sets $function $inputs AOI]
+    set or_terms [forcing_sets $function $inputs OAI]
+    if {[llength $and_terms] < 2 || [llength $or_terms] < 2} { return {} }
+    if {[splits $and_terms]} { return AOI }
+    if {[splits $or_terms]} { return OAI }
+    return {AOI OAI}
 }
 
 # Read every flavor at every corner
@@ -120,23 +172,37 @@ foreach {suffix flavor} $flavors {
 }
 puts "cell_list: [dict size $library] logic cells in [llength [dict keys $flavors]] flavors"
 
-# Apply the rules. A leg is one AND term of an AOI cell or one OR term of an OAI
-# cell. Its width comes from the name (AOI321 has legs of 3, 2 and 1 inputs),
-# and the legs found in the Liberty function must agree with it.
+# Apply the rules. A leg is one AND term of an AND-OR-invert cell or one OR
+# term of an OR-AND-invert cell, found from the Liberty function of every
+# single-output combinational cell, whatever its name. For the cells named
+# AOI and OAI, the legs must also agree with the name (AOI321 has legs of 3,
+# 2 and 1 inputs).
 set removed {}
+set compound {}
 dict for {cell data} $library {
     if {![regexp {^([A-Z0-9]+?)x([0-9p]+[a-zA-Z]*)_ASAP7_75t_} $cell -> base drive]} { fail "cannot split $cell into function and drive" }
     set rules {}
     if {$drive eq "p33"} { lappend rules "xp33 drive" }
     if {$base in {NAND4 NOR4}} { lappend rules "four-input $base" }
-    if {[regexp {^(AOI|OAI)(\d+)$} $base -> family digits]} {
-        set outputs [dict get $data outputs]
-        if {[llength $outputs] != 2} { fail "$cell has [expr {[llength $outputs] / 2}] outputs" }
-        set found [legs [lindex $outputs 1] [dict get $data inputs] $family]
-        set named [lsort -integer -decreasing [split $digits ""]]
-        if {$found ne $named} { fail "$cell: legs from the function ($found) differ from the name ($named)" }
-        if {[lindex $found 0] >= 3} { lappend rules "three-input leg" }
+    set outputs [dict get $data outputs]
+    set families {}
+    if {![dict get $data sequential] && [llength $outputs] == 2} {
+        set families [compound_families [lindex $outputs 1] [dict get $data inputs]]
     }
+    if {[regexp {^(AOI|OAI)(\d+)$} $base -> family digits]} {
+        if {[llength $outputs] != 2} { fail "$cell has [expr {[llength $outputs] / 2}] outputs" }
+        if {$families ne $family} { fail "$cell: the function reads as [expr {$families eq {} ? {no compound cell} : $families}], not $family" }
+        set named [lsort -integer -decreasing [split $digits ""]]
+        set found [legs [lindex $outputs 1] [dict get $data inputs] $family]
+        if {$found ne $named} { fail "$cell: legs from the function ($found) differ from the name ($named)" }
+    }
+    set widest 0
+    foreach family $families {
+        set found [legs [lindex $outputs 1] [dict get $data inputs] $family]
+        if {[lindex $found 0] > $widest} { set widest [lindex $found 0] }
+    }
+    if {[llength $families]} { dict set compound $base "[join $families /] legs up to $widest" }
+    if {$widest >= 3} { lappend rules "three-input leg" }
     if {[dict get $data flavor] eq "SL" && [dict get $data sequential]} { lappend rules "SLVT sequential" }
     if {[llength $rules]} { dict set removed $cell $rules }
 }
@@ -183,6 +249,7 @@ set channel [open $out/removed.tsv w]
 foreach cell $dont_use { puts $channel "$cell\t[join [dict get $removed $cell] {, }]" }
 close $channel
 
+dict for {base text} $compound { puts "cell_list: $base is a compound cell, $text" }
 set counts {}
 dict for {cell rules} $removed { foreach rule $rules { dict incr counts $rule } }
 dict for {rule count} $counts { puts [format "cell_list: %4d cells match %s" $count $rule] }

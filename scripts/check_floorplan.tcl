@@ -55,9 +55,9 @@ if {abs($aspect - 1.4) > 0.01} {
     fail [format "core aspect ratio %.3f is not 1.4" $aspect]
 }
 
-# Keep-out: 20 x 20 um centered 40% in from the west edge and 60% up from the south edge
-set center_x [expr {[$core xMin] + 0.4 * [$core dx]}]
-set center_y [expr {[$core yMin] + 0.6 * [$core dy]}]
+# Keep-out: 20 x 20 um centered 40% in from the die's west edge and 60% up from its south edge
+set center_x [expr {[$die xMin] + 0.4 * [$die dx]}]
+set center_y [expr {[$die yMin] + 0.6 * [$die dy]}]
 set half [expr {10 * $dbu}]
 set keepout [odb::Rect]
 $keepout init [expr {round($center_x - $half)}] [expr {round($center_y - $half)}] \

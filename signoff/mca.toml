@@ -1,6 +1,6 @@
 # mca sign-off configuration
 include = ["signoff/mca.limits.toml", "signoff/mca_bumps.toml"]
-design = "design.json"
+design = "build/src/design.json"
 
 [files]
 synth = "build/flow/results/asap7/mca/base/1_2_yosys.v"

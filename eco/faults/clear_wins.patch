@@ -1,7 +1,6 @@
 deliberate test bug: ECO 1 undone, a counter clear again wins over the increment of its edge
-
---- a/build/eco1/src/rtl/mca_regs.sv
-+++ b/build/eco1/src/rtl/mca_regs.sv
+--- a/build/src/rtl/mca_regs.sv
++++ b/build/src/rtl/mca_regs.sv
 @@ -340,8 +340,7 @@
    assign tbl_prof   = tbl_fields_q[19:16];
  
