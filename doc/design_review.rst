@@ -226,3 +226,75 @@ Second review
        from the synchronizer) every bench run still passes, because the early
        assertion is sampled alike in every flip-flop. The crossings check
        needs a synthesised netlist in the project.
+
+Findings after release 1.0
+--------------------------
+
+These were found after release 1.0 was signed off. Their fixes are patches
+in ``eco/``, applied to the copy of the RTL and testbench that release 1.1
+is built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 15 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - fault
+   * - T1
+     - moderate
+     - A write that clears a ``DROP[i]`` counter or ``CORR_COUNT`` at the
+       edge where the counter increments loses that edge's increment.
+     - The clear loads the edge's increment instead of zero.
+     - ``test=counter_clear``
+     - ``clear_wins``
+   * - T2
+     - serious
+     - Two reads of one pool entry in a row while S7 writes hold the port:
+       the first frees the entry, a pruned packet takes it while the second
+       read waits, and the second returns the new packet's data and frees
+       its entry.
+     - Each buffered request records at acceptance whether its entry is
+       free or already has a read ahead of it, and the read uses that
+       record.
+     - ``test=prune``, 16 rounds with the read offset swept
+     - ``pool_read_at_start``
+   * - T3
+     - serious
+     - A core reset alone, shorter than the fabric domain takes to see it:
+       the core half of the bridge leaves reset with the request low, then
+       serves a request raised before the fabric half saw the reset, which
+       the slave has already ended with ERROR. A register keeps the write, a
+       table command writes the cleared staging registers into the group,
+       and the late acknowledge puts every later answer one request out of
+       step.
+     - The fabric view of the core reset is synchronized back to the core
+       half, which stays closed until it has seen that view rise and fall
+       with the request low.
+     - ``test=short_reset`` and ``test=core_reset``, with register writes,
+       table commands and pipelined table-group writes swept against the
+       reset
+     - ``bridge_open_after_reset``
+   * - T4
+     - moderate
+     - The keep-out was measured from the core area, so it sat 0.432 um east
+       and south of the required place, and the floorplan check used the
+       same reference.
+     - The flow and the check measure from the die's edges.
+     - the floorplan check, and ``make check-floorplan`` on the keep-out
+       moved back (``tests/cases/keepout_core_reference.tcl``), which must
+       fail
+     - none. The check's own bad input stands for it in CI
+   * - T5
+     - moderate
+     - The cell list applied the three-input-leg rule by name only, so
+       ``A2O1A1O1Ixp25``, an AND-OR-invert cell with legs of 3, 2 and 1,
+       stayed approved.
+     - The legs come from the Liberty function of every compound inverting
+       cell, whatever its name.
+     - the cell list's report of compound cells, and the audit of every
+       netlist and database
+     - ``nand_off_list`` shows that the audit fails on an unapproved cell

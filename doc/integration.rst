@@ -187,9 +187,24 @@ Keep-out
 --------
 
 A 20 x 20 um area, centered 40% in from the west edge and 60% up from the
-south edge, holds no cells and no wiring on M1 to M7. It is reserved for the
-chip's process and thermal monitor. The block's M8 and M9 power mesh crosses
-it.
+south edge of the block's outline (222.048 x 159.84 um), holds no cells and
+no wiring on M1 to M7. It is reserved for the chip's process and thermal
+monitor. The block's M8 and M9 power mesh crosses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - x (um)
+     - y (um)
+   * - required, centered at (88.819, 95.904)
+     - 78.819 to 98.819
+     - 85.904 to 105.904
+   * - blocked in the layout, widened to whole sites and rows
+     - 78.786 to 98.820
+     - 85.860 to 106.110
+
+Coordinates are from the block's lower-left corner.
 
 Constraints for chip timing
 ---------------------------

@@ -283,8 +283,8 @@ Destination ``d`` of ``B`` passes when both hold::
 The sums are exact (no wrap). The passing set ``c`` has ``n`` members. The
 packet is dropped when ``n < max(M, 1)``, when either word of its group
 entry has an uncorrectable error, or when ``B`` has a bit set at or above
-``NUM_DEST``. A packet dropped for a table error counts under the table
-error, whatever its count. Otherwise it is admitted to ``c``. When ``c`` differs from
+``NUM_DEST``. A packet dropped for a table error, or for a bitmap bit at or
+above ``NUM_DEST``, counts under the table error, whatever its count. Otherwise it is admitted to ``c``. When ``c`` differs from
 ``B`` the packet is pruned: ``c``, the original group and the pointer are
 written to a free pool entry, and the descriptor leaves with the pool flag
 set and the entry number in place of the group. A packet that is not pruned
@@ -331,16 +331,20 @@ Descriptor link
 ---------------
 
 ``in_ready`` is registered, and is forced low while the core logic is in
-reset. It is high when the output queue and the pool both have room for every
-descriptor inside the block plus one. It also falls for exactly one cycle for
-each table access from the AHB slave. With ``out_ready`` held high and the
-pool not full, ``in_ready`` stays high, and one descriptor is accepted per
-cycle.
+reset. It is high in the cycle after an edge when, after that edge, fewer
+than 11 descriptors are held (accepted, and not yet taken from ``out_*`` or
+dropped), the free pool entries exceed the descriptors accepted and not yet
+written to the output queue or dropped, and no table access takes the cycle.
+Each table access from the AHB slave takes one cycle in which ``in_ready`` is
+low. While ``in_ready`` is low for another reason, the access takes one of
+those cycles and adds none. With ``out_ready`` held high and the pool not
+full, ``in_ready`` stays high, and one descriptor is accepted per cycle.
 
 An admitted descriptor appears on ``out_*`` 9 edges after its accept edge when
 the output queue is empty and ``out_ready`` is high: accepted at edge *a*, it
-is shown from edge *a* + 9. The limit is 12. ``out_ready`` may be held low for
-any time; no descriptor is lost.
+is shown from edge *a* + 9. The limit is 12. A descriptor that waits behind
+another in the output queue is shown from the edge at which the one ahead is
+taken. ``out_ready`` may be held low for any time; no descriptor is lost.
 
 Pool link
 ---------
@@ -350,17 +354,23 @@ A request is accepted at an edge where ``pool_req_valid`` and
 request buffer has room, and is forced low while the core logic is in reset.
 Each accepted request gets exactly one response, with ``pool_rsp_valid`` high
 for one cycle, in request order. For a request accepted at edge *r*,
-``pool_rsp_valid`` rises at edge *r* + 3 at the earliest. The read
-frees the entry.
+``pool_rsp_valid`` rises at edge *r* + 3 at the earliest, and at edge *r* + 133
+at the latest. The read frees the entry.
 
 The single pool port serves writes of pruned packets first, so under
-sustained pruning reads wait. The block sustains one descriptor per cycle
+sustained pruning reads wait. A read waits for at most 129 writes in all,
+with the one of a request ahead of it, because writes take free entries and
+only reads free them. The block sustains one descriptor per cycle
 while at most half of the packets are pruned and every entry is read back
 soon after its descriptor leaves. When the pool runs out of free entries,
 ``in_ready`` falls, and no packet is dropped for lack of an entry.
 
 A response has ``pool_rsp_err`` high, with zero data, when the entry was free
-at the time of the read, or when either pool word had an uncorrectable error.
+after the request's accept edge, or when a read of that entry accepted
+earlier still waited to free it, or when either pool word had an
+uncorrectable error. A request keeps this answer while it waits, even when
+its entry is freed and allocated again meanwhile, and only a read of a used
+entry frees it.
 A corrected single-bit error returns the right data and increments the
 corrected-error counter.
 
@@ -390,19 +400,24 @@ AHB-Lite slave
 
 The slave serves 32-bit single transfers. ``SEQ`` is served like ``NONSEQ``,
 and ``IDLE`` and ``BUSY`` get a zero-wait OKAY. Each served access crosses to
-the core clock and back, so it takes wait states (typically 4 to 6 fabric
-cycles, more for a table command). A transfer ends with a two-cycle ERROR when:
+the core clock and back, so it takes wait states. A register access takes 5
+to 8, mostly 6, and a table command 10 to 12. The first access after a
+reset can take longer, at most 24 wait states after a fabric reset and at
+most 12 right after the fabric domain sees the core's release. An access
+that ends with ERROR takes 1 to 6. A transfer ends with a two-cycle ERROR
+when:
 
 - ``ahb_hsize`` is not 32-bit, or ``ahb_haddr[1:0]`` is not zero;
 - the address is not in the register map;
 - the fabric domain sees the core logic in reset, at the start of the access
   or while it waits.
 
-Writes to read-only registers are ignored and end OKAY. Offset ``0x10C`` of
-each profile block is not mapped. When the core reset is seen in the same
-fabric cycle as the end of an access, the access ends with ERROR. A
-``TBL_CMD`` write that ends with ERROR because of a core reset may or may
-not have reached the table, whose contents survive the reset.
+An access that ends with ERROR has no effect, apart from a ``TBL_CMD`` write
+that meets a core reset, which may or may not have reached the table, whose
+contents survive the reset. Writes to read-only registers are ignored and
+end OKAY. Offset ``0x10C`` of each profile block is not mapped. When the core
+reset is seen in the same fabric cycle as the end of an access, the access
+ends with ERROR.
 
 Registers
 ---------
@@ -505,6 +520,16 @@ are cleared by a core reset. Fields not listed read as zero and ignore writes.
      - R
      - ``[13:0]`` depth of destination ``d``; zero at or above ``NUM_DEST``
 
+The counters and ``POOL_FREE`` change at these edges:
+
+- For a packet accepted at edge *a*, a drop counts at edge *a* + 9, a
+  corrected lookup counts at edge *a* + 6, and its pool allocation lowers
+  ``POOL_FREE`` at edge *a* + 8.
+- A pool read accepted at edge *r* raises ``POOL_FREE`` at edge *r* + 1 at the
+  earliest, and later while writes hold the port.
+- A corrected pool word counts at the edge after the one at which its
+  response rises.
+
 After a core reset every profile is zero, so every packet is dropped (its
 depth check fails) until software writes the limits. The group table is not
 cleared by any reset, and holds random data at power-up, so software writes
@@ -536,9 +561,8 @@ Where requests meet
   returns the value at one edge between the start and the end of the access.
 - A write that clears a counter at the edge where the counter increments:
   the counter takes that edge's increment instead of zero, so a ``DROP[i]``
-  counter reads 1 and ``CORR_COUNT`` reads the number of words corrected at
-  that edge. This rule changed in release 1.1. In release 1.0 the clear won
-  and the increment of that edge was lost.
+  counter reads 1 and ``CORR_COUNT`` reads the number of counts of that edge
+  (0, 1 or 2, since a lookup and a pool read can count at one edge).
 - A write to ``DEQ_ERR_*`` at the edge where a new error is set: the new
   error stays set.
 
@@ -563,9 +587,11 @@ but a write takes effect whole or not at all. While ``fab_rst_n`` is low,
 ``ahb_hreadyout`` is high, as AHB-Lite requires. From the rise of
 ``fab_rst_n`` until the slave is out of reset, ``ahb_hreadyout`` is low, so
 a transfer that the master starts at once is held, not lost. After its
-reset, the slave holds any access in its data phase for at least 16 fabric
-cycles, and until the core has finished anything that it had started before
-the reset, so that an old answer can't complete a new access.
+reset, the slave holds every access that it passes to the core for at least
+16 fabric cycles, and until the core has finished anything that it had
+started before the reset, so that an old answer can't complete a new access.
+An access that ends with ERROR for its size, its alignment or a core in
+reset is not passed to the core and ends sooner.
 
 A core reset is seen by the fabric domain within 4 fabric cycles, however
 short the pulse. An access that meets it ends with ERROR. After the core

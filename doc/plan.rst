@@ -301,8 +301,15 @@ The fabric domain sees the core reset through a reset synchronizer on
 ``fab_clk``, which asserts at once and so catches a pulse shorter than a
 fabric cycle, followed by two more fabric flip-flops, so that no fabric
 register sees the asynchronous edge. An AHB access that meets the core
-reset ends with ERROR. After its reset the core half of the bridge serves
-nothing until the request is low.
+reset ends with ERROR. The fabric view of the core reset (``core_down``) is
+also synchronized back to the core half of the bridge. After a core reset
+the core half holds its busy flag high and serves nothing until it has seen
+``core_down`` rise and fall again with the request low. The fabric half
+drops its request while ``core_down`` is high and raises none while it sees
+busy, so a request raised before the fabric domain saw the reset is never
+served, and its acknowledge can't complete a later access. The request has
+fallen by the fabric edge at which ``core_down`` falls, and a fabric cycle is
+longer than the one core cycle by which the two synchronizers can differ.
 
 A fabric reset alone leaves traffic and configuration as they are. After it,
 the fabric half of the bridge waits at least 16 fabric cycles, and then
@@ -389,10 +396,15 @@ Approved cell list
 The approved list is made at build time from the installed Liberty files of
 the regular, low and super-low threshold libraries at all three corners.
 It removes every cell with an ``xp33`` drive, every NAND4 and NOR4, every
-AOI or OAI cell with a leg of three inputs (the digits of the name give the
-legs, so AOI321 and OAI31 go and AOI221 stays), and every SLVT flip-flop,
-latch and clock gate. The script cross-checks each name against the cell's
-Liberty function and stops if they disagree. ``DFFHQx4`` stays on the list,
+AND-OR-invert or OR-AND-invert cell with a leg of three inputs, and every
+SLVT flip-flop, latch and clock gate. The legs come from the Liberty
+function of every single-output inverting cell with two levels or more,
+whatever its name. A leg is an AND term when the terms join at the top by an
+OR, and an OR term when they join by an AND. So AOI321, OAI31 and
+``A2O1A1O1I`` (the function !(A1 A2 C + B C + D), with legs of 3, 2 and 1)
+go, and AOI221 and ``O2A1O1I`` (legs of 2, 2 and 1) stay. For the cells
+named AOI and OAI, the script also checks the legs against the digits of
+the name and stops if they disagree. ``DFFHQx4`` stays on the list,
 but synthesis may not use it, because it has no scan twin. The removed
 cells are passed as don't-use to synthesis and to every repair step. An
 audit reads each netlist and database, fails on any instance off the list,
@@ -413,10 +425,11 @@ die, with a margin of 2.16 um on every side, is 222.048 x 159.84 um, or
 placement. The outline is fixed at RTL freeze.
 
 The keep-out for the chip's process and thermal monitor is 20 x 20 um,
-centered 40% in from the west edge and 60% up from the south edge, near x 72
-to 92 and y 78 to 98. It has a hard placement blockage and a routing
-blockage on M1 to M7, the power grid included. Only the M8 and M9 mesh
-crosses it.
+centered 40% in from the die's west edge and 60% up from its south edge, at
+(88.819, 95.904) um. Widened to whole sites and rows, it is x 78.786 to
+98.820 um and y 85.860 to 106.110 um, as the integration notes give it. It
+has a hard placement blockage and a routing blockage on M1 to M7, the power
+grid included. Only the M8 and M9 mesh crosses it.
 
 The floorplan follows the data flow from west to east:
 

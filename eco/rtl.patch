@@ -7,8 +7,8 @@ ECO 1: a counter clear keeps the increment of its edge
  
    // Count corrected errors
 -  // A write clears the counter and wins over an event at the same edge.
-+  // A write clears the counter, and the words corrected at the same edge
-+  // are its new value.
++  // A write clears the counter, and the counts of the same edge are its
++  // new value.
    assign corr_clear = base_we & (addr_q[4:2] == 3'd2);
    assign corr_step  = {1'b0, corr_events[0]} + {1'b0, corr_events[1]};
  

@@ -129,6 +129,15 @@ $(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(PLACE_CHECK_INPUTS)
 check-floorplan: place
 	@echo "flow: floorplan check"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+	@echo "flow: floorplan check with the keep-out measured from the core, must fail"
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan_bad \
+			CHECK_EDIT=$(CURDIR)/tests/cases/keepout_core_reference.tcl > $(FLOW_BUILD)/floorplan_bad.log 2>&1; then \
+		cat $(FLOW_BUILD)/floorplan_bad.log; echo "flow: FAIL: the floorplan check passed a keep-out measured from the core"; exit 1; \
+	elif grep -q "check_floorplan: FAIL: no hard placement blockage covers the keep-out" $(FLOW_BUILD)/floorplan_bad.log; then \
+		echo "flow: the floorplan check failed on the keep-out measured from the core, as it must"; \
+	else \
+		cat $(FLOW_BUILD)/floorplan_bad.log; echo "flow: FAIL: the floorplan check stopped for another reason"; exit 1; \
+	fi
 
 # Audit every netlist and database that exists, synthesis and placement at least
 audit: place

@@ -76,6 +76,11 @@ from = ["u_bridge.ack_q", "u_bridge.busy_q", "u_bridge.req_q"]
 reason = "request, acknowledge and busy of the configuration bridge's four-phase handshake, each through two flip-flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_down_sync.g_bit[0].u_stage1"]
+reason = "the fabric view of the core reset, brought back to the core half of the bridge through two flip-flops, which keeps the core half closed until the fabric half has seen the reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bridge.acc_write", "u_bridge.acc_wdata", "u_bridge.acc_addr"]
 to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
@@ -121,6 +126,20 @@ fails = "bench:run/test=fab_reset"
 [[fault]]
 patch = "tests/faults/s4_hreadyout_in_reset.patch"
 fails = "bench:run/test=fab_reset"
+
+# Faults of the changes since release 1.0, each undoing one repair in the
+# patched copy
+[[fault]]
+patch = "eco/faults/clear_wins.patch"
+fails = "bench:run/test=counter_clear"
+
+[[fault]]
+patch = "eco/faults/pool_read_at_start.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+patch = "eco/faults/bridge_open_after_reset.patch"
+fails = "bench:run/test=core_reset"
 
 [[fault]]
 name = "scan_inputs_swapped"

@@ -5,8 +5,8 @@ deliberate test bug: ECO 1 undone, a counter clear again wins over the increment
    assign tbl_prof   = tbl_fields_q[19:16];
  
    // Count corrected errors
--  // A write clears the counter, and the words corrected at the same edge
--  // are its new value.
+-  // A write clears the counter, and the counts of the same edge are its
+-  // new value.
 +  // A write clears the counter and wins over an event at the same edge.
    assign corr_clear = base_we & (addr_q[4:2] == 3'd2);
    assign corr_step  = {1'b0, corr_events[0]} + {1'b0, corr_events[1]};
