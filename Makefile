@@ -81,6 +81,14 @@ own-checks: audit-final
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \
 	exit $$status
 
-# Whole sign-off run of the layout, figures recorded in runs/signoff.csv
+# Whole sign-off run of the layout, figures recorded in runs/signoff.csv,
+# then the own checks, the hand-off views with their checks and the layout
+# picture. Each runs even when an earlier one fails.
 signoff: final bumps
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory view-checks view-checks-bad VIEW_CHECK_NEEDS= || status=1; \
+	$(MAKE) --no-print-directory picture-final || status=1; \
+	exit $$status

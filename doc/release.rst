@@ -1,188 +1,52 @@
 mca releases
 ============
 
-Release 1.1, not yet made
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to be release 1.0 with one late change to the register block,
-made as ECO 1 on the routed database of release 1.0. A write that clears a
-``DROP[i]`` counter or ``CORR_COUNT`` at the edge where the counter
-increments now leaves that edge's increment in the counter: a drop counter
-reads 1 after the clear, and ``CORR_COUNT`` reads the number of words
-corrected at that edge. Release 1.0 cleared the counter to zero and lost
-the increment. The interface document, section Where requests meet, gives
-the rule. Ports, register map, pipeline, latency, pin order, floorplan,
-clock tree and every other cell's place are those of release 1.0.
+Release 1.1 is release 1.0 with five changes, laid out afresh in one run
+from a patched copy of the RTL and testbench. Ports, register map,
+pipeline, latency and pin order are those of release 1.0.
 
-Status
-~~~~~~
+- A write that clears a ``DROP[i]`` counter or ``CORR_COUNT`` at the edge
+  where the counter increments leaves that edge's increment in the
+  counter, where release 1.0 cleared it to zero.
+- A pool read decides at acceptance whether its entry is free, counting a
+  read of the same entry ahead of it. In release 1.0 a second read of one
+  entry that waited behind pool writes, while the entry was freed and
+  allocated again, returned the new packet's data and freed its entry.
+- After a core reset the core half of the configuration bridge serves
+  nothing until it has seen the fabric domain's view of the reset rise and
+  fall with the request low. In release 1.0 it could serve a request that
+  the slave had already ended with ERROR, which left a register written,
+  loaded the cleared staging registers into a group, and put later answers
+  one request out of step.
+- The keep-out is measured from the block's outline. Release 1.0 measured
+  it from the core area, so it sat 0.432 um east and south of the required
+  place (x 79.218 to 99.252 um, y 85.32 to 105.57 um).
+- The three-input-leg rule of the cell list is applied by function to every
+  compound inverting cell, so ``A2O1A1O1Ixp25`` is off the list.
 
-Run eco1_eacba87 made the ECO's layout with ``make eco1`` of commit
-``eacba87`` on the release 1.0 build of run release_da4e6e9, at the pinned
-12 threads, and ran the steps of ``make eco-signoff`` on it. The whole
-``signoff run signoff/mca_eco1.toml`` gave SIGNOFF FAIL with 29 checks
-passed and two of its nine goals missed: the functional hold at FF is
-+9.29 ps against the +10 ps that release 1.0 kept, and the router routed
-1,136 nets again where the patch changed 251. Both stand in
-``signoff/pending`` with their causes, so a ``--release`` run would fail
-on them, and none was made: release 1.1 is not made yet. Every own check
-and view check passed on the ECO's layout. The run's record is
-``runs/eco1_eacba87.rst``.
+The interface document, sections Pool link, AHB-Lite slave, Where requests
+meet and Resets, gives the rules, and the integration notes, section
+Keep-out, give the keep-out's coordinates.
 
-ECO 1 changes the next state of 18 flip-flops (``u_regs.corr_q[0]``,
-``u_regs.corr_q[1]`` and bit 0 of each of the sixteen drop counters). The
-patch adds 137 cells, 136 of them the gates of the new next-state logic and
-one hold buffer at the head of scan chain 4, and 46 buffers that keep the
-new loads off the existing nets, removes 21 dead gates of the old logic and
-routes 251 nets whose pins changed. Its sign-off configuration,
-``signoff/mca_eco1.toml``, includes the same locked limits, holds ports,
-pins, pin order, outline, clock tree and placement to release 1.0's final
-database with the ``[frozen]`` table, bounds the size of the change, and
-requires the margins of release 1.0 (setup at SS at least +20 ps,
-functional hold at FF at least +10 ps).
+@@STATUS11@@
 
-Before and after
-~~~~~~~~~~~~~~~~
+ECO 1 on release 1.0's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - release 1.0 (release_da4e6e9)
-     - ECO 1 (eco1_eacba87)
-   * - setup slack, func SS / TT / FF
-     - +21.9 / +137.4 / +153.4 ps
-     - +21.9 / +137.5 / +153.5 ps
-   * - hold slack, func SS / TT / FF
-     - +28.3 / +18.7 / +10.0 ps
-     - +27.5 / +17.9 / +9.3 ps
-   * - hold slack, shift SS / TT / FF
-     - +24.8 / +16.4 / +4.8 ps
-     - +24.4 / +17.1 / +9.3 ps
-   * - placed cells
-     - 77,986
-     - 78,148
-   * - cell area
-     - 9,094.1 um2
-     - 9,107.0 um2
-   * - wire length
-     - 592,102 um
-     - 593,452 um
-   * - router markers, DRC violations
-     - 0, 0
-     - 0, 0
-   * - IR drop VDD, power (estimates)
-     - 1.95%, 93.8 mW
-     - 1.95%, 93.8 mW
-   * - ``core_clk`` skew SS, clock slew TT
-     - 93.1 ps, 59.3 ps
-     - 93.9 ps, 59.4 ps
-   * - bench runs, coverage, mutants
-     - 11 runs, 100% / 100%, 100% / 95%
-     - 12 runs, 100% / 100%, 100% / 95%
-
-
-DRC coverage
-~~~~~~~~~~~~
-
-Sign-off's DRC check runs the kit's deck on a draw of the die's 368
-windows (23 x 16, each about 9.7 x 10 um), 74 in each run, and ``--seed``
-draws others. On the ECO's layout the whole sign-off run and
-``make eco-drc-seeds`` with seeds 2 to 7 each found 0 violations (the stock
-markers aside). ``scripts/drc_windows.py`` maps each run's windows from the
-clipped GDS files that the check leaves, and ``runs/eco1_drc_windows.txt``
-lists the windows of every draw up to seed 6 and those never drawn.
-
-.. list-table::
-   :header-rows: 1
-
-   * - draw
-     - windows
-     - new
-     - drawn so far
-   * - default (the whole sign-off run)
-     - 74
-     - 74
-     - 74 of 368
-   * - seed 2
-     - 74
-     - 44
-     - 118 of 368
-   * - seed 3
-     - 74
-     - 27
-     - 145 of 368
-   * - seed 4
-     - 74
-     - 24
-     - 169 of 368
-   * - seed 5
-     - 74
-     - 16
-     - 185 of 368
-   * - seed 6
-     - 74
-     - 12
-     - 197 of 368
-
-In all, 197 of the 368 windows, 54% of the die, were checked on the ECO's
-layout through seed 6; 171 were never drawn. Seed 7 passed too, but the
-script put two of its windows on one place, since it places a window by a
-vote of its layers' extents, and stopped, so its windows are not counted.
-The draws favour the middle of the die: of the 32 windows of the west edge's
-two columns, under the SRAM banks, only four came up (0,7, 0,10, 1,7 and
-1,8), and few of the top and bottom rows.
-The default draw is the same on release 1.0's layout, so release 1.0 was
-checked on 74 windows (20%) in its release run, and on 118 with a seed 2
-run of this session, which found 0 violations. Drawing every window needs
-more seeds than this session ran.
-
-Rebuilding the releases
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``make signoff`` from a clean checkout builds release 1.0 and signs it off,
-then applies ECO 1 and signs it off. ``make final`` alone builds release
-1.0's layout, since its RTL, testbench and flow are those of commit
-``da4e6e9`` (the stamps decide when a stage runs, and no command of a stage
-changed); ``git checkout da4e6e9`` and ``make signoff`` give release 1.0
-with its own documents. ``make eco1`` runs ECO 1 alone on an existing
-release 1.0 layout.
-
-Fixed since release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~
-
-- The timing models close their ``area`` line with a semicolon, and the
-  model check parses each model strictly.
-- The scan shift simulation, the floorplan check and the cell audit each
-  have a fault on a damaged file of the finished layout (``--release``
-  runs only).
-- Each stage of the flow and of the ECO runs when the content of its inputs
-  changes.
-- The scan trace fails when the flow's chain report can't be read, and
-  the clock report's bad-input check requires the reason it must fail for.
-- The hold buffer at the head of scan chain 4 took the ``scan_in[4]``
-  path above +10.1 ps at FF in shift mode (+4.8 ps in release 1.0).
-
-Known weaknesses and open items
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The two missed goals of the ECO above. The hold miss needs a close of
-  threshold swaps on the ECO's routed database, as release 1.0's flow
-  runs; the reroute count needs the changed nets routed alone with every
-  other net held as fixed wiring. Neither has been tried.
-- Shift-mode hold at FF is +9.3 ps, under the project's 10 ps aim, now on
-  the functional paths of the first item rather than on ``scan_in[4]``.
-- ``make signoff`` of a clean checkout with the stamped flow and the ECO
-  has not been run.
-- The cones are copied whole from the new synthesis, so logic that release
-  1.0 already holds is built again (136 cells for 18 flip-flops).
-- The directed test pins the edge at which a write takes effect through
-  the unchanged rule of ``DEQ_ERR``, assuming that every core-side
-  register write of the same timing takes effect at the same edge. The
-  bench is at sign-off's limit of 12 runs.
-- The weaknesses of release 1.0 below that are not listed as fixed above
-  still hold.
+The first change was made first as an ECO on the routed database of
+release 1.0 (run eco1_eacba87 of commit ``eacba87``, record
+``runs/eco1_eacba87.rst``). Its sign-off gave SIGNOFF FAIL on two of its
+own goals (functional hold at FF +9.29 ps against +10 ps, and 1,136 nets
+routed again where the patch changed 251), so it was not released. The
+four later changes move the keep-out and change the cell list, which an
+ECO on that layout can't carry, so release 1.1 is a new layout. The ECO
+stage's scripts stay in ``eco/`` and run at commit ``c94dd2a``. On that
+layout the whole sign-off run and DRC seeds 2 to 7 found 0 violations,
+and through seed 6 they drew 197 of the die's 368 windows
+(``runs/eco1_drc_windows.txt``).
 
 Release 1.0
 -----------

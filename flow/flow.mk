@@ -171,12 +171,20 @@ FLOW_ROUTE_OUTPUTS := $(addprefix $(FLOW_RESULTS)/,route.guide output_guide.mod 
 	$(FLOW_LOGS)/5_1_* $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_* $(FLOW_REPORTS)/5_* \
 	$(addprefix $(FLOW_REPORTS)/,grt_antennas.log drt_antennas.log congestion*.rpt)
 
+# Give global routing up to 100 rounds to clear its overflow. With the
+# keep-out's east edge at 98.82 um, the routing cell column from 98.61 to
+# 99.18 um keeps 63% of its tracks beside the keep-out and bank 6, and 19
+# nets turn round the keep-out's north-east corner there. The flow's 30
+# rounds ended with an overflow of 6 in one cell; from the same clock tree
+# database the overflow reached 0 in round 35.
+FLOW_GRT_ARGS := -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 route: cts
 	@echo "flow: global and detailed routing, fill"
-	@$(call stamp,begin,route) --after cts $(STAMP_ORFS) \
+	@$(call stamp,begin,route) --after cts $(STAMP_ORFS) --set 'GLOBAL_ROUTE_ARGS=$(FLOW_GRT_ARGS)' \
 		--files flow/repair_cells.tcl flow/post_grt.tcl \
 		--results $(FLOW_ROUTE_RESULTS) --outputs $(FLOW_ROUTE_OUTPUTS)
-	@if $(call stamp_changed,route); then $(ORFS) route; fi
+	@if $(call stamp_changed,route); then $(ORFS) GLOBAL_ROUTE_ARGS="$(FLOW_GRT_ARGS)" route; fi
 	@$(call stamp,record,route)
 
 # Timing ECO on the routed database by threshold-voltage swaps alone, which

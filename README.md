@@ -11,41 +11,34 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-## ECO 1 and release 1.1, not yet made
+## Release 1.1
 
-Release 1.1 is to be release 1.0 with ECO 1, one late change to the
-register block: a write that clears a `DROP[i]` counter or `CORR_COUNT` at
-the edge where the counter increments now leaves that edge's increment in
-the counter, where release 1.0 cleared it to zero (the interface document,
-section Where requests meet). The change is made as an ECO on the routed
-database of release 1.0 and changes nothing else: ports, register map,
-pipeline, latency, pin order, floorplan, clock tree and the place of every
-other cell are release 1.0's. Release 1.0's RTL and testbench are locked
-and unchanged; the RTL and testbench changes are patches in `eco/` that
-`make eco-copy` applies to a copy, and `make eco1` carries the change into
-the layout (`eco/`, described in the run record).
+Release 1.1 is release 1.0 with five changes, laid out afresh in one run
+from a patched copy of the RTL and testbench:
 
-Run eco1_eacba87 made the ECO's layout with `make eco1` of commit
-`eacba87` on the release 1.0 build of run release_da4e6e9, at the default
-12 threads, and ran the steps of `make eco-signoff` on it.
-`signoff run signoff/mca_eco1.toml` gave **SIGNOFF FAIL**, 29 checks
-passed, on two of the ECO's own nine goals: functional hold at FF is
-+9.29 ps against release 1.0's +10 ps, and 1,136 nets were routed again
-where the patch changed 251. Both stand in `signoff/pending` with their
-causes, so release 1.1 is not made: no `--release` run was made. The new
-directed test `test=counter_clear` fails on release 1.0's RTL and passes on
-the ECO's, the frozen checks pass (ports, pins, pin order, outline, clock
-tree, placement with the 21 removed gates excepted), setup at SS holds at
-+21.9 ps, and every own check and view check passed on the ECO's layout.
-The record is [runs/eco1_eacba87.rst](runs/eco1_eacba87.rst), the picture
-of the change [runs/eco1_area.png](runs/eco1_area.png), and the release
-notes' first part gives the before-and-after table and the DRC coverage.
+- A write that clears a `DROP[i]` counter or `CORR_COUNT` at the edge where
+  the counter increments leaves that edge's increment in the counter
+  (ECO 1).
+- A pool read decides at acceptance whether its entry is free, counting a
+  read of the same entry ahead of it, so a second read of one entry that
+  waits behind pool writes returns an error and frees nothing.
+- After a core reset the core half of the configuration bridge serves
+  nothing until it has seen the fabric domain's view of the reset rise and
+  fall with the request low, so no access that the slave ended with ERROR
+  is carried out late.
+- The keep-out is measured from the block's outline, as the requirements
+  give it, in the flow and in the floorplan check.
+- The approved cell list applies the three-input-leg rule by function to
+  every compound inverting cell, which removes `A2O1A1O1Ixp25` in all
+  three threshold flavours.
 
-`make signoff` of a clean checkout, which builds and signs off release 1.0
-and then ECO 1, has not been run with the stamped flow. To rebuild release
-1.0 alone, run `make final` (its flow and RTL are those of `da4e6e9`) or
-check out `da4e6e9` and run `make signoff`. The targets table below and
-the picture above are those of release 1.0.
+Release 1.0's RTL and testbench in `rtl/` and `tb/` stay locked. Each
+change to them is a patch in `eco/`, and `make source` applies the patches
+in name order to a copy in `build/src`, which the flow, the bench and
+sign-off read. The design review lists the changes as findings T1 to T5,
+each with the test and the fault that covers it.
+
+@@STATUS@@
 
 ## Release 1.0
 
@@ -53,15 +46,19 @@ Release 1.0 is commit `da4e6e9`. Run release_da4e6e9 built it from a
 clean checkout of that commit with `make signoff` at the default of 12
 threads, with no hand edit, and `signoff run signoff/mca.toml --release`
 on that build gave **SIGNOFF PASS** with 30 checks passed. Its record is
-[runs/release_da4e6e9.rst](runs/release_da4e6e9.rst) and its notes are
-the second part of the release notes.
+[runs/release_da4e6e9.rst](runs/release_da4e6e9.rst) and its notes are in
+the release notes. To rebuild it, check out `da4e6e9` and run
+`make signoff`.
 
-The RTL was frozen at commit `2cbb8a1`. One change followed, in commit
-`8efff6b`: the 64 sticky dequeue error bits of the register block run on
-the free clock, because the gate enabled by the OR of all 64 slices' errors
-missed setup by 33 ps in run full_aac10d4 and repair at three stages could
-not close it. Since release 1.0 the RTL and testbench are locked, and a
-change is made as an ECO.
+ECO 1 was first made as an ECO on release 1.0's routed database (run
+eco1_eacba87, [runs/eco1_eacba87.rst](runs/eco1_eacba87.rst)). It missed
+two of its own goals and was not released. The four later repairs change
+the floorplan and the cell list, so release 1.1 is a new layout, and the
+ECO stage's scripts (`eco/eco.mk`, `eco/changed_registers.sh`,
+`eco/cones.tcl`, `eco/patch.tcl`, `eco/route.tcl`, `eco/route_again.txt`,
+`eco/area_image.tcl` and `signoff/mca_eco1.toml`) are no longer part of
+the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
+`make eco-signoff` make that layout.
 
 ## Targets and results
 
@@ -102,20 +99,16 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants, the four-state reset simulation, `make eco-function`, then the flow through global placement with the placed-design check, the floorplan check, the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
-| `make bench` | every bench run in Verilator, quickly (`tb/run.sh`) |
-| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` undoes the fix of one review finding. It takes about 6.5 minutes at `-j 2` and is not part of `make function` or CI |
+| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants on the patched copy, the four-state reset simulation, then the flow through placement with the placed-design check, the floorplan check (and on the keep-out measured from the core, `tests/cases/keepout_core_reference.tcl`, which must fail), the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
+| `make source` | the patched copy of the RTL and testbench in `build/src`, from `rtl/`, `tb/` and the patches in `eco/` (every target that reads the design makes it first) |
+| `make bench` | every bench run in Verilator on the patched copy, quickly (`build/src/tb/run.sh`) |
+| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` and `eco/faults/` undoes the fix of one review finding in the patched copy. It takes about @@FAULTMIN@@ minutes at `-j 2` and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
-| `make signoff` | everything from a clean checkout: release 1.0 to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make eco-signoff`. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (release 1.0 alone took 3 h 7 min in release_da4e6e9, 1 h 23 min of it in detailed routing, up to 30 GB) |
-| `make eco-copy` | the patched copy of the RTL and testbench for ECO 1 in `build/eco1/src`, made from `rtl/`, `tb/` and the patches in `eco/` |
-| `make eco-function` | `signoff run signoff/mca_eco1.toml --only lock,design,bench` on that copy (part of `make test`) |
-| `make eco1` | ECO 1 alone on an existing release 1.0 layout: synthesis of the patched RTL, the changed registers and their cones (`eco/changed_registers.sh`, `eco/cones.tcl`), the patch of the routed database (`eco/patch.tcl`), detailed routing and fill (`eco/route.tcl`), the final database, netlist, parasitics and GDS in `build/flow/results/asap7/mca/eco1` |
-| `make eco-signoff` | `make eco1`, the whole `signoff run signoff/mca_eco1.toml` with `--record`, then the own checks, the views (in `build/eco1/views`), the view checks and the pictures on the ECO's layout |
-| `make eco-drc-seeds` | the DRC check of sign-off on the ECO's layout with seeds 2 and on (`DRC_SEEDS_MAX`, default 40), one run a seed, until every window of the die has been drawn; `scripts/drc_windows.py` maps each run's windows on the die's 23 x 16 grid and writes the running total to `build/eco1/drc_windows.txt` |
+| `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (@@SIGNOFFTIME@@) |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
@@ -136,13 +129,13 @@ documents, records and `scripts/drc_windows.py`, which CI does not run.
 | folder | contents |
 |---|---|
 | `doc/` | the plan (specification), the interface, the design review table and the integration notes |
-| `rtl/` | the RTL, one module per file, top `mca` |
-| `tb/` | the reference model, the testbench and the model of the pool SRAM |
+| `rtl/` | the RTL of release 1.0, one module per file, top `mca` |
+| `tb/` | the reference model, the testbench and the model of the pool SRAM, as released in 1.0 |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
 | `flow/` | flow settings and hooks: floorplan, pin order, power grid, scan swap, reports |
 | `scripts/` | the approved cell list and its audit, the floorplan check |
-| `eco/` | ECO 1: the RTL and testbench patches, the fault that undoes the RTL patch, and the scripts of the ECO stage |
-| `signoff/` | the sign-off configurations of release 1.0 (`mca.toml`) and of ECO 1 (`mca_eco1.toml`), the specification's limits, the bump feed points and the pending list |
+| `eco/` | the patches of the changes since release 1.0 (`rtl.patch`, `rtl_bridge.patch`, `rtl_pool.patch`, `tb.patch`, `tb_repairs.patch`), the faults that undo them (`eco/faults/`), and the scripts of the ECO stage on release 1.0's layout, which run at commit `c94dd2a` |
+| `signoff/` | the sign-off configuration (`mca.toml`), that of ECO 1 on release 1.0's layout (`mca_eco1.toml`, run at commit `c94dd2a`), the specification's limits, the bump feed points and the pending list |
 | `tests/cases/` | bad inputs that the own checks are seen to fail on |
 | `runs/` | the table of runs, their records and the layout picture |
 
