@@ -3,7 +3,9 @@ mca integration notes
 
 These notes are for the chip team that places ``mca`` once in each of the
 sixteen ingress pipes. The ports and registers are specified in the interface
-document.
+document. The figures of a run are those of release 1.0 (run
+release_da4e6e9) unless another run is named. The keep-out's coordinates
+are those of release 1.1, which is not yet made.
 
 Pin order
 ---------
@@ -251,12 +253,9 @@ timing of a chip with this block has been run here.
 Views
 -----
 
-``make eco-views`` writes the views of ECO 1's layout, which release 1.1
-is to hand over once it is signed off, to ``build/eco1/views``, and
-``make eco-view-checks`` checks them against that layout. ``make views`` and ``make view-checks`` do the same for
-release 1.0's layout in ``build/views``. The views are build output and are
-not committed. The table below names the release 1.0 files; the ECO's are
-made from ``build/flow/results/asap7/mca/eco1`` in the same way.
+``make views`` writes the views of the layout to ``build/views``, and
+``make view-checks`` checks them against it. The views are build output and
+are not committed.
 
 .. list-table::
    :header-rows: 1

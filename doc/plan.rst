@@ -156,10 +156,12 @@ Output queue and ``in_ready``
 The output queue has latency plus two entries, 11, each holding the
 descriptor, the bitmap and the pointer (144 bits). ``in_ready`` is a
 register, computed from the next cycle's counts with this cycle's accept and
-queue read included. It is high only while the free queue entries and the
-free pool entries both exceed the number of descriptors in flight, so a
-descriptor that enters S0 always finds room at S8 and, if pruned, a pool
-entry at S7.
+queue read included. Two counts are kept. The held count runs from accept
+to the read from ``out_*`` or the drop, and the in-flight count from accept
+to the queue write or the drop. ``in_ready`` is high only while fewer than
+11 descriptors are held and the free pool entries exceed the in-flight
+count, so a descriptor that enters S0 always finds room at S8 and, if
+pruned, a pool entry at S7. The interface document gives the rule.
 
 With ``out_ready`` high the queue holds at most one entry, and up to nine
 descriptors are in flight, so 11 entries keep ``in_ready`` high. A smaller

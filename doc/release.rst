@@ -31,7 +31,93 @@ The interface document, sections Pool link, AHB-Lite slave, Where requests
 meet and Resets, gives the rules, and the integration notes, section
 Keep-out, give the keep-out's coordinates.
 
-@@STATUS11@@
+Status
+~~~~~~
+
+Release 1.1 is not made yet. Run full_fc54159 built its layout with
+``make signoff`` of commit ``fc54159`` at the pinned 12 threads, in a new
+work area, with no hand edit. The whole sign-off run gave SIGNOFF FAIL with
+27 checks passed and two failed, and no ``--release`` run was made:
+
+- electrical: the two farthest loads of one long data net, which a
+  ``BUFx8`` at its fastest threshold drives to 18 loads over about 95 um,
+  are at 321.7 ps (SS) and 322.8 ps (FF) of slew against 320 ps;
+- clocks: the port register ``u_update.deq_valid_q`` hangs on a clock leaf
+  about 60 um away, with 119.3 ps of clock slew at TT against 60 ps, and
+  70.0 ps after its clock's mean arrival at SS against 50 ps.
+
+Both stand in ``signoff/pending`` with their causes. Each needs a new
+route. Everything else passed, the ten faults included. Every own check
+and view check passed on the layout, except the own clock report, which
+fails on the same register. The record is ``runs/full_fc54159.rst``.
+``make signoff`` of a clean checkout of main builds this layout; release
+1.0 is rebuilt from a checkout of ``da4e6e9``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (release_da4e6e9)
+     - release 1.1 layout (full_fc54159)
+   * - setup slack, func SS / TT / FF
+     - +21.9 / +137.4 / +153.4 ps
+     - +5.4 / +136.8 / +153.1 ps
+   * - hold slack, func SS / TT / FF
+     - +28.3 / +18.7 / +10.0 ps
+     - +32.1 / +20.9 / +9.2 ps
+   * - hold slack, shift SS / TT / FF
+     - +24.8 / +16.4 / +4.8 ps
+     - +32.1 / +20.9 / +9.2 ps
+   * - clock slew TT, worst port register spread SS
+     - 59.3 ps, 19.9 ps
+     - 119.3 ps, 70.0 ps
+   * - placed cells, cell area
+     - 77,986, 9,094.1 um2
+     - 78,032, 9,062.4 um2
+   * - wire length
+     - 592,102 um
+     - 597,760 um
+   * - router markers, DRC violations
+     - 0, 0
+     - 0, 0
+   * - IR drop VDD, power (estimates)
+     - 1.95%, 93.8 mW
+     - 1.95%, 94.0 mW
+   * - bench runs, coverage, mutants
+     - 11 runs, 100% / 100%, 100% / 95%
+     - 12 runs, 100% / 100%, 100% / 100%
+
+Fixed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing models close their ``area`` line with a semicolon, and the
+  model check parses each model strictly.
+- The scan shift simulation, the floorplan check and the cell audit each
+  have a fault on a damaged file of the finished layout (``--release``
+  runs only).
+- Each stage of the flow runs when the content of its inputs changes.
+- The scan trace fails when the flow's chain report can't be read, and the
+  clock report's bad-input check requires the reason it must fail for.
+- The floorplan check fails on a keep-out measured from the core
+  (``tests/cases/keepout_core_reference.tcl``, in CI).
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two failed checks above.
+- Hold at FF is +9.2 ps in both modes, under the project's 10 ps aim
+  (``hold_ff`` in ``signoff/pending``), and setup at SS is +5.4 ps, on
+  ``in_valid`` to the enable of the S0 clock gate.
+- The README's open items list the limits of the new directed tests, the
+  assumptions behind the bridge's closing after a core reset, and the
+  longest times of the interface that were derived rather than measured.
+- The weaknesses of release 1.0 below that are not listed as fixed above
+  still hold.
+
 
 ECO 1 on release 1.0's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

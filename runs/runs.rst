@@ -376,17 +376,29 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker)
      - 9,107 (final)
      - eco1_eacba87.rst
+   * - full_fc54159
+     - ``make signoff`` of commit ``fc54159`` (release 1.1's layout: ECO 1, the pool and bridge repairs, the keep-out from the die, the cell list by function) in a new work area at the default 12 threads; the first global route, of ``35661dd``, stopped with an overflow of 6 at the keep-out's corner, and ``fc54159`` gives it 100 rounds: sign-off FAIL on two checks (two data pins at 322.8 ps slew, one port register's clock leaf at 119.3 ps slew and 70.0 ps late), both pending
+     - 78,032 (final)
+     - +0.005 (sign-off, func, SS)
+     - 0
+     - +0.0092 both modes (FF)
+     - 0 (after 35 rounds)
+     - 0 (no router marker, no hand edit)
+     - 9,062 (final)
+     - full_fc54159.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-release_da4e6e9, made by ``make picture-final``, and ``runs/eco1_area.png``
+full_fc54159, made by ``make picture-final``, and ``runs/eco1_area.png``
 shows the cells and wires that ECO 1 added in run eco1_eacba87.
 ``runs/signoff.csv`` holds the figures that the whole sign-off run of
-``make signoff`` in release_da4e6e9 recorded for ``mca``, and those that
-the sign-off run of eco1_eacba87 recorded for ``mca-eco1``; before it, the file held those of clean_3172969,
+``make signoff`` in full_fc54159 recorded for ``mca``, and those that
+the sign-off run of eco1_eacba87 recorded for ``mca-eco1``. Release
+1.0's figures for ``mca`` are those of release_da4e6e9, in the file at commit
+``c94dd2a``; before that run, the file held those of clean_3172969,
 against which the release run's record check compared. The runs
 full_9b3425f, full_376aed7, clean_92fd79d, resume_c51f968 and
 clean_708df7c had recorded the same figures as each other, of an earlier

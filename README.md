@@ -38,7 +38,27 @@ in name order to a copy in `build/src`, which the flow, the bench and
 sign-off read. The design review lists the changes as findings T1 to T5,
 each with the test and the fault that covers it.
 
-@@STATUS@@
+Run full_fc54159 built release 1.1's layout with `make signoff` of
+commit `fc54159` at the default 12 threads, in a new work area with no hand
+edit, and ran the whole sign-off on it. `signoff run signoff/mca.toml`
+gave **SIGNOFF FAIL**, with 27 checks passed and two failed:
+
+- electrical: two pins are over the 320 ps slew limit, the far loads of one
+  long data net (321.7 ps at SS, 322.8 ps at FF);
+- clocks: one port register, `u_update.deq_valid_q`, hangs on a clock leaf
+  about 60 um away, which gives it 119.3 ps of clock slew at TT (limit 60)
+  and puts it 70.0 ps after its clock's mean arrival (limit 50).
+
+Both stand in `signoff/pending` with their causes, and each needs a new
+route, so release 1.1 is not made and no `--release` run was made. Timing,
+DRC, LVS, IR, equivalence, crossings, bench, coverage, mutants, the gate
+simulations and the ten faults all passed, and so did every own check
+and view check except the own clock report, which fails on the same
+register. Setup at SS is +5.4 ps and hold
+at FF +9.2 ps, both under release 1.0's margins (+21.9 ps and +10.0 ps).
+The record is [runs/full_fc54159.rst](runs/full_fc54159.rst). The picture
+above and the targets table are those of this run; release 1.0's figures
+are in its record and in the release notes.
 
 ## Release 1.0
 
@@ -64,31 +84,32 @@ the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +21.9 ps at SS, +137.4 ps at TT, +153.4 ps at FF; hold +28.3 ps at SS, +18.7 ps at TT, +10.0 ps at FF | sign-off, run release_da4e6e9 |
-| fabric clock | 500 MHz | worst fab_clk path +108.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run release_da4e6e9 |
-| scan shift clock | 100 MHz | setup +4.38 ns at SS; hold +4.8 ps at FF (from the port `scan_in[4]`, under the 10 ps aim, see the open items), +16.4 ps at TT, +24.8 ps at SS; output hold passes | sign-off, run release_da4e6e9 |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run release_da4e6e9 |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run release_da4e6e9 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run release_da4e6e9 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run release_da4e6e9 |
-| cell list | no instance off the approved list, fill and taps included | audit passes on the synthesized, placed, clock-tree, global-route, routed and final databases and the final netlist | own check, run release_da4e6e9 |
-| SLVT share | at most 28% | 26.3% synthesized, 19.2% placed, 19.8% final | own check, run release_da4e6e9 |
-| placed cells | about 48,000 | 77,986 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run release_da4e6e9 |
-| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.3% placed and 54.9% final with this flow | run full_8954610; placement report and sign-off, run release_da4e6e9 |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run release_da4e6e9 |
-| keep-out | no cells, no M1 to M7 shapes | clear of cells and of 1,672,255 wire and via shapes | own check, run release_da4e6e9 |
-| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run release_da4e6e9 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow; no router marker after detailed routing, no hand edit | sign-off, run release_da4e6e9 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run release_da4e6e9 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV) on VDD, 1.82% on VSS | sign-off, run release_da4e6e9 |
-| power | workload activity | 93.8 mW (estimate, typical-only SRAM views) | sign-off, run release_da4e6e9 |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 19.9 ps (SS), 15.4 ps (TT), 12.4 ps (FF) of the mean; clock slew 59.3 ps at TT; `core_clk` insertion 430.5 ps mean, 93.1 ps skew at SS (115.7 ps in clean_3172969), SRAM clock pins within 34.8 ps of each other; `fab_clk` 425.0 ps and 16.5 ps (every corner in the integration notes) | sign-off and own clock report, run release_da4e6e9 |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run release_da4e6e9 |
-| clock gating | throughout | 6,617 of 6,808 flip-flops and latches behind 191 clock gates (97.2%); the other 191 are in registers of one or two bits, in eight counters and pointers that traffic writes on most cycles, and the 64 sticky dequeue error bits; the check passes | own check, run release_da4e6e9 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run release_da4e6e9 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run release_da4e6e9 |
-| coverage | 90% of lines and branches | 100% (556 of 556) and 100% (183 of 183) | sign-off, run release_da4e6e9 |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, one survivor, listed below | sign-off, run release_da4e6e9 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS (`in_valid` to the S0 clock gate's enable), +136.8 ps at TT, +153.1 ps at FF; hold +32.1 ps at SS, +20.9 ps at TT, +9.2 ps at FF (under the 10 ps aim, see the open items) | sign-off, run full_fc54159 |
+| fabric clock | 500 MHz | worst fab_clk path +107.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_fc54159 |
+| scan shift clock | 100 MHz | setup +4.35 ns at SS; hold +9.2 ps at FF on a functional path, +20.9 ps at TT, +32.1 ps at SS; output hold passes | sign-off, run full_fc54159 |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_fc54159 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_fc54159 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run full_fc54159 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_fc54159 |
+| cell list | no instance off the approved list, fill and taps included; no AOI or OAI cell with a three-input leg | the leg rule applied by function removes `A2O1A1O1Ixp25`; the audit passes on the synthesized, placed, clock-tree, global-route, ECO, routed and final databases and the final netlist | own check, run full_fc54159 |
+| SLVT share | at most 28% | 25.9% synthesized, 18.7% placed, 19.4% final | own check, run full_fc54159 |
+| placed cells | about 48,000 | 78,032 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_fc54159 |
+| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.1% placed and 54.8% final with this flow | run full_8954610; placement report and floorplan check, run full_fc54159 |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_fc54159 |
+| keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um, over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,685,711 wire and via shapes | own check, run full_fc54159 |
+| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_fc54159 |
+| signal layers | M1 to M7 | no net above M7; global route without overflow after 35 rounds; no router marker after detailed routing, no hand edit | sign-off, run full_fc54159 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows); lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_fc54159 |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_fc54159 |
+| power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_fc54159 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | **missed** on one register: `u_update.deq_valid_q` is +70.0 ps (SS), +66.4 ps (TT), +65.8 ps (FF) from the mean, and its leaf gives 119.3 ps of clock slew at TT; every other port register and clock pin is within the limits. `core_clk` insertion 444.1 ps mean, 113.0 ps skew at SS; `fab_clk` 447.6 ps and 16.0 ps | sign-off (clocks FAIL) and own clock report, run full_fc54159 |
+| data slew | at most 320 ps | **missed** on two pins: 321.7 ps at SS, 322.8 ps at FF, the far loads of one net | sign-off (electrical FAIL), run full_fc54159 |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_fc54159 |
+| clock gating | throughout | 6,617 of 6,814 flip-flops and latches behind 191 clock gates (97.1%); the other 197 are in registers of one to seven bits that traffic writes on most cycles, the pool's request pointers, and the 64 sticky dequeue error bits; the check passes | own check, run full_fc54159 |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_fc54159 |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_fc54159 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_fc54159 |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off, run full_fc54159 |
 
 ## Building and testing
 
@@ -102,13 +123,13 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants on the patched copy, the four-state reset simulation, then the flow through placement with the placed-design check, the floorplan check (and on the keep-out measured from the core, `tests/cases/keepout_core_reference.tcl`, which must fail), the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make source` | the patched copy of the RTL and testbench in `build/src`, from `rtl/`, `tb/` and the patches in `eco/` (every target that reads the design makes it first) |
 | `make bench` | every bench run in Verilator on the patched copy, quickly (`build/src/tb/run.sh`) |
-| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` and `eco/faults/` undoes the fix of one review finding in the patched copy. It takes about @@FAULTMIN@@ minutes at `-j 2` and is not part of `make function` or CI |
+| `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` and `eco/faults/` undoes the fix of one review finding in the patched copy. It took 9 minutes at `-j 2` on commit `35661dd` (10 faults; the 3 that damage files of the finished layout run only at a release) and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
-| `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (@@SIGNOFFTIME@@) |
+| `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (run full_fc54159 took about 3 h 20 min in all, 1 h 23 min of it in detailed routing, with up to 30.6 GB) |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
@@ -119,10 +140,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `cbc24fe`, with an empty `HOME`, passed in 34
-minutes, beside DRC runs of the ECO's layout (23 minutes for commit
-`c2feb45` on a quiet machine). The commits after `cbc24fe` change only
-documents, records and `scripts/drc_windows.py`, which CI does not run.
+fresh clone of commit `fc54159`, with an empty `HOME`, passed in 24
+minutes, beside the detailed routing of run full_fc54159. The commits
+after `fc54159` change only documents, records, the pending list and the
+picture.
 
 ## Layout of the repository
 
@@ -141,34 +162,68 @@ documents, records and `scripts/drc_windows.py`, which CI does not run.
 
 ## Open items and known weaknesses
 
-- ECO 1 misses two of its own goals (`signoff/pending`, run
-  eco1_eacba87). Functional hold at FF is +9.29 ps against release 1.0's
-  +10 ps: the detailed router's later passes moved wires near its markers,
-  and the `u_in.s0_info` to `u_table.s1_info_q` paths, which release 1.0
-  held at +10.0 ps, lost 0.5 to 0.7 ps. A close of threshold swaps on the
-  ECO's routed database, as release 1.0's flow runs, would mend it and has
-  not been added. The router routed 1,136 nets again where the patch
-  changed 251, ripping up nets near its own markers; routing the changed
-  nets alone with every other net held as fixed wiring has not been tried.
-  Release 1.1 waits on both.
-- Hold in scan shift mode at the fast corner was +4.8 ps in
-  release_da4e6e9, under the 10 ps aim, on `scan_in[4]` to the head of
-  scan chain 4. ECO 1 adds a hold buffer there, which takes that path
-  above +10.1 ps, but the ECO's worst shift hold at FF is +9.3 ps on the
-  functional paths of the item above, which shift mode times too. The aim
-  stands in `signoff/pending` as a row of the project's own
-  (`hold_shift_ff`), which sign-off does not judge.
-- DRC: sign-off checks a draw of the die's 368 windows in each run, and
-  further seeds draw others; the windows drawn on the ECO's layout so far
-  are listed in the release notes, section DRC coverage. The draws favour
-  the middle of the die, and not every window has been drawn.
-- The ECO copies the changed registers' cones whole from a new synthesis,
-  so logic that release 1.0 already holds is built again (136 cells for
-  the 18 flip-flops), and 46 buffers keep the new loads off the existing
-  nets. The directed test `test=counter_clear` pins the edge at which a
-  write takes effect through the unchanged rule of `DEQ_ERR`, assuming
-  that every core-side register write of the same timing takes effect at
-  the same edge; the bench is at sign-off's limit of 12 runs.
+- Release 1.1's layout fails two sign-off checks (run full_fc54159, both in
+  `signoff/pending`). Electrical: `net19406`, which a `BUFx8` at its
+  fastest threshold (`place19423`, on the fan-out of `u_admit.keep`) drives
+  to 18 loads over about 95 um, reaches 321.7 ps (SS) and 322.8 ps (FF) at
+  its two farthest loads against 320 ps; the repair after global route met
+  the limit with its 15% margin on the estimated wires, and the detailed
+  routes came out longer. The ECO stage swaps thresholds only, so the net
+  must be split or its driver resized and routed again. Clocks: the tree
+  stage hung the port register `u_update.deq_valid_q`, at (112.4, 78.8) um,
+  on a leaf of the port-register tree with six SRAM control registers at
+  about (94, 130) um and moved the leaf buffer to them, so its 60 um leaf
+  wire gives 119.3 ps of clock slew at TT and makes it 70.0 ps late; the
+  tree stage must keep each port register's leaf near it. Both need a new
+  route, which this session did not have the time for.
+- The directed tests of release 1.1's repairs (`eco/tb_repairs.patch`)
+  have known limits. The pool test (in `test=prune`) requires that the
+  entry is handed out again before the second read is answered in at least
+  6 of its 16 rounds, and that relies on the lowest free entry being taken
+  first; another legal order would fail the bench's coverage check rather
+  than the design. In the core reset sweeps (`test=short_reset`,
+  `test=core_reset`) the access that the reset is placed against never
+  ends OKAY, so the served-normally rule is exercised only by the accesses
+  that follow it. Only 2 of 36 table groups of the pipelined test had a
+  write end with ERROR. The bench reads two rules of the interface in one
+  way: a `TBL_CMD` write that ends with ERROR takes no `in_ready` slot
+  after the reset, and "at most 6 fabric cycles" means that an address
+  phase sampled more than 12 ns after the rise is served.
+- The bridge's core half opens after a core reset once it has seen the
+  fabric view of the reset rise and fall with the request low. That a
+  request raised before the fabric saw the reset is low by then rests on a
+  fabric cycle (2 ns) being longer than the one core cycle by which two
+  synchronizers can differ, and on `core_down` staying high for at least
+  two fabric cycles; neither is checked by a tool. A pulse on `core_rst_n`
+  too short to reset every flip-flop it reaches, shorter than the cells'
+  minimum reset pulse, could reset the core half without the fabric's view
+  and keep the core half closed, so that AHB accesses wait without end.
+  The slave has no time-out.
+- The interface's longest times are derived from the RTL, not measured at
+  their limits: a pool response at most 133 edges after its request (129
+  pool writes at most, with the read ahead of it), and at most 24 AHB wait
+  states after a fabric reset and 12 right after the fabric domain sees the
+  core's release. The bench runs of release 1.1's RTL, with a copy of the
+  bench that printed every access (not committed), measured 5 to 8 wait
+  states for register accesses, 10 to 12 for table commands, up to 21
+  after a fabric reset, and 1 to 6 for accesses that end with ERROR.
+- Global routing of release 1.1 needed 35 rounds to clear its overflow
+  (the flow allows 100): the keep-out's east edge at 98.82 um cuts the
+  routing cell column from 98.61 to 99.18 um, and 19 nets turn round its
+  north-east corner there. Release 1.0, with the edge at 99.252 um, routed
+  without overflow in 30.
+- Hold at the fast corner is +9.17 ps in both modes in run full_fc54159,
+  under the project's 10 ps aim, on `u_table.g_bank[7].u_bank.s1_row_q[2]`
+  to the address pin of bank 7's check-bit SRAM. Release 1.0 held +10.0 ps
+  in functional mode and +4.8 ps in shift mode (on `scan_in[4]`). The aim
+  stands in `signoff/pending` as a row of the project's own (`hold_ff`),
+  which sign-off does not judge. Setup at SS is +5.4 ps, on `in_valid` to
+  the enable of the S0 clock gate, against release 1.0's +21.9 ps.
+- DRC: sign-off checks a draw of the die's 368 windows in each run, 74 of
+  them, and further seeds draw others. Release 1.1's layout was checked on
+  the default draw only (74 windows, 0 violations, run full_fc54159); ECO 1's layout on release 1.0 was
+  checked on 197 windows with seeds 2 to 6 (release notes). The draws
+  favour the middle of the die, and not every window has been drawn.
 - The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
   by latency and 40 um gate clustering (commit `da4e6e9`), which took the
   final skew at SS from 115.7 ps (clean_3172969) to 93.1 ps and put the
@@ -252,7 +307,13 @@ documents, records and `scripts/drc_windows.py`, which CI does not run.
   exchanged in the final netlist, a check-bit SRAM moved 1.08 um, one cell
   changed to one off the approved list), run only with `--release`, since
   they need the finished layout; `signoff run --only faults` without
-  `--release` caught all three on the release 1.0 build.
+  `--release` caught all three on the release 1.0 build. The review's
+  patches apply to the patched copy in `build/src`, and three more undo
+  the changes since release 1.0 (`clear_wins`, `pool_read_at_start`,
+  `bridge_open_after_reset`). On commit `35661dd` all ten that run without
+  `--release` were caught. The keep-out and cell list findings (T4, T5)
+  have no `[[fault]]`; the floorplan check's bad input in CI stands for the
+  first.
 - One mutant survives: `u_table.s1_read_q` stuck at 1 (run full_60325d1).
   A formal check of the table unit (`make mutant-proof`, files in
   `tests/formal/`) shows why no bench test kills it. At the unit's own
