@@ -156,8 +156,10 @@ side, which gives 119.3 ps of clock slew at TT and makes the register 70.0
 ps late at SS. In release 1.0 every port register was within 19.9 ps of
 the mean. The tree stage must keep each port register's leaf near it.
 
-Both items stand in ``signoff/pending``. Each needs a new route, which this
-run's time did not allow, so no ``--release`` run was made.
+Both items stand in ``signoff/pending``, and ``signoff run --only
+clocks,electrical`` on the same build with those rows read OPEN on both.
+Each needs a new route, which this run's time did not allow, so no
+``--release`` run was made.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +221,10 @@ Not run or not checked
 ----------------------
 
 - No ``--release`` run, since two checks fail.
-- DRC ran on the default draw of 74 of the die's 368 windows; no further
-  seed was run on this layout.
+- DRC ran on the default draw and on seeds 2 and 3 (``signoff run --only
+  drc --seed N``), each with 0 violations; together they drew 142 of the
+  die's 368 windows (``runs/full_fc54159_drc_windows.txt``, written by
+  ``scripts/drc_windows.py``). The other 226 were not checked.
 - The first global route's trials ran outside the flow (a script of the
   session, not committed) from the clock tree database.
 
