@@ -1,10 +1,10 @@
 mca releases
 ============
 
-Release 1.1
------------
+Release 1.1, not yet made
+-------------------------
 
-Release 1.1 is release 1.0 with five changes, laid out afresh in one run
+Release 1.1 is to be release 1.0 with five changes, laid out afresh in one run
 from a patched copy of the RTL and testbench. Ports, register map,
 pipeline, latency and pin order are those of release 1.0.
 

@@ -11,10 +11,10 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-## Release 1.1
+## Release 1.1, not yet made
 
-Release 1.1 is release 1.0 with five changes, laid out afresh in one run
-from a patched copy of the RTL and testbench:
+Release 1.1 is to be release 1.0 with five changes, laid out afresh in one
+run from a patched copy of the RTL and testbench:
 
 - A write that clears a `DROP[i]` counter or `CORR_COUNT` at the edge where
   the counter increments leaves that edge's increment in the counter
@@ -52,11 +52,10 @@ gave **SIGNOFF FAIL**, with 27 checks passed and two failed:
 Both stand in `signoff/pending` with their causes; a run of
 `--only clocks,electrical` on the same build with those rows read OPEN on
 both. Each needs a new route, so release 1.1 is not made and no
-`--release` run was made. Timing,
-DRC, LVS, IR, equivalence, crossings, bench, coverage, mutants, the gate
-simulations and the ten faults all passed, and so did every own check
-and view check except the own clock report, which fails on the same
-register. Setup at SS is +5.4 ps and hold
+`--release` run was made. Timing, DRC, LVS, IR, equivalence, crossings,
+bench, coverage, mutants, the gate simulations and the ten faults all
+passed, and so did every own check and view check except the own clock
+report, which fails on the same register. Setup at SS is +5.4 ps and hold
 at FF +9.2 ps, both under release 1.0's margins (+21.9 ps and +10.0 ps).
 The record is [runs/full_fc54159.rst](runs/full_fc54159.rst). The picture
 above and the targets table are those of this run; release 1.0's figures
@@ -358,20 +357,18 @@ picture.
   closes it, and the model check parses each model strictly and fails a
   copy without it. The SPEF, the GDS and the two constraint files are
   not covered by a view check.
-- Each stage of the flow and of the ECO runs when the content of its
-  inputs changes (`scripts/stamp.sh`, stamps in `build/flow/stamps`): the
-  RTL, the settings, the hooks and scripts that the stage reads, the
-  constraints, the don't-use list, the ORFS command line with its thread
-  count, ORFS, the platform, the tool versions and the stage before. A
-  build without stamps, such as one made before them, is built again from
-  synthesis, since nothing in it records what it was made from; the ECO's
-  first stage reads the release 1.0 database by its content instead, so it
-  can start from such a build. The stamps are coarse: an edit to
+- Each stage of the flow runs when the content of its inputs changes
+  (`scripts/stamp.sh`, stamps in `build/flow/stamps`): the RTL of the
+  patched copy, the settings, the hooks and scripts that the stage reads,
+  the constraints, the don't-use list, the ORFS command line with its
+  thread count, ORFS, the platform, the tool versions and the stage before.
+  A build without stamps is built again from synthesis, since nothing in it
+  records what it was made from. The stamps are coarse: an edit to
   `flow/config.mk` runs every stage again, and an edit to `flow/flow.mk`
-  runs the placement check, the timing ECO and the final stage again. They
-  were tested with dry runs and a stand-in for ORFS on a copy of the
-  release 1.0 tree, and by the ECO stages of this session, not by a whole
-  build. The steps that read a finished layout (`make own-checks`,
+  runs the placement check, the timing ECO and the final stage again. Run
+  full_fc54159 used them across a change of the route stage: synthesis,
+  floorplan, placement and the clock tree were kept, and the stages after
+  them ran. The steps that read a finished layout (`make own-checks`,
   `make views`) make it first unless `POST_NEEDS` is set empty.
 - The implementation flow keeps the hold checks between `core_clk` and
   `fab_clk` (they match shift mode's), while sign-off's functional mode drops
