@@ -221,10 +221,10 @@ Not run or not checked
 ----------------------
 
 - No ``--release`` run, since two checks fail.
-- DRC ran on the default draw and on seeds 2 and 3 (``signoff run --only
-  drc --seed N``), each with 0 violations; together they drew 142 of the
+- DRC ran on the default draw and on seeds 2 to 5 (``signoff run --only
+  drc --seed N``), each with 0 violations; together they drew 184 of the
   die's 368 windows (``runs/full_fc54159_drc_windows.txt``, written by
-  ``scripts/drc_windows.py``). The other 226 were not checked.
+  ``scripts/drc_windows.py``). The other 184 were not checked.
 - The first global route's trials ran outside the flow (a script of the
   session, not committed) from the clock tree database.
 

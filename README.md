@@ -100,7 +100,7 @@ the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
 | keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um, over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,685,711 wire and via shapes | own check, run full_fc54159 |
 | pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_fc54159 |
 | signal layers | M1 to M7 | no net above M7; global route without overflow after 35 rounds; no router marker after detailed routing, no hand edit | sign-off, run full_fc54159 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows; with seeds 2 and 3, 142 of 368 windows, each 0); lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_fc54159 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows; with seeds 2 to 5, 184 of 368 windows, each 0); lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_fc54159 |
 | IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_fc54159 |
 | power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_fc54159 |
 | clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | **missed** on one register: `u_update.deq_valid_q` is +70.0 ps (SS), +66.4 ps (TT), +65.8 ps (FF) from the mean, and its leaf gives 119.3 ps of clock slew at TT; every other port register and clock pin is within the limits. `core_clk` insertion 444.1 ps mean, 113.0 ps skew at SS; `fab_clk` 447.6 ps and 16.0 ps | sign-off (clocks FAIL) and own clock report, run full_fc54159 |
@@ -222,7 +222,7 @@ picture.
   the enable of the S0 clock gate, against release 1.0's +21.9 ps.
 - DRC: sign-off checks a draw of the die's 368 windows in each run, 74 of
   them, and further seeds draw others. Release 1.1's layout was checked on
-  the default draw and seeds 2 and 3, 142 of the 368 windows, each run with 0 violations (run full_fc54159, `runs/full_fc54159_drc_windows.txt`); ECO 1's layout on release 1.0 was
+  the default draw and seeds 2 to 5, 184 of the 368 windows (50%), each run with 0 violations (run full_fc54159, `runs/full_fc54159_drc_windows.txt`); ECO 1's layout on release 1.0 was
   checked on 197 windows with seeds 2 to 6 (release notes). The draws
   favour the middle of the die, and not every window has been drawn.
 - The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
