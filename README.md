@@ -142,9 +142,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
 fresh clone of commit `fc54159`, with an empty `HOME`, passed in 24
-minutes, beside the detailed routing of run full_fc54159. The commits
-after `fc54159` change only documents, records, the pending list and the
-picture.
+minutes, beside the detailed routing of run full_fc54159, and one on a
+fresh clone of `e8f9d2b`, with the pending rows of the two failed checks,
+passed in 33 minutes, beside DRC runs. The commits after `fc54159` change
+only documents, records, the pending list and the picture.
 
 ## Layout of the repository
 
