@@ -60,6 +60,65 @@ proc dummy_load {inst} {
     }
     return 0
 }
+
+# Give a port register that lies more than 40 um from the other flip-flops
+# of its leaf a leaf buffer of its own: a copy of its leaf's buffer, driven
+# from the same net and placed at the register. In run full_fc54159 the tree
+# builder put u_update.deq_valid_q on one leaf with six SRAM control
+# registers 69 um away, the leaf move below took the buffer to them, and the
+# register's clock pin read 119 ps of slew at the typical corner and 70 ps
+# late at the slow one, against limits of 60 and 50. That build had two port
+# registers beyond 40 um (69 and 74 um) and none from 29 to 40.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_leaf_reach 40.0
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split 0
+foreach name [dict keys [port_registers]] {
+    set register [$block findInst $name]
+    set clock_pin [$register findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set others 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {$inst eq $register || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        lassign [inst_center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr others
+    }
+    if {$driver eq "" || $others == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [inst_center $register] x y
+    set distance [expr {(abs($x - $sum_x / $others) + abs($y - $sum_y / $others)) / double($dbu)}]
+    if {$distance <= $port_leaf_reach} continue
+    set buffer_name [string map {\\ "" [ _ ] _ . _ \$ _} $name]_leaf
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin disconnect
+    $clock_pin connect $buffer_net
+    set box [$register getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr split
+    utl::info FLW 948 [format "Clock tree: port register %s, %.1f um from the other flip-flops of %s, gets leaf buffer %s." \
+        $name $distance [$net getName] $buffer_name]
+}
+utl::info FLW 949 "Clock tree: $split port registers given leaf buffers of their own."
+global_connect
+
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
