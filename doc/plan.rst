@@ -239,7 +239,12 @@ output net. A ``BUFx12`` at the
 127 ps over the wire to the tree's root. The SRAM clock pins are taken off
 the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked well ahead of the flip-flops. After the
-tree is built, a leaf buffer that lies
+tree is built, a port register that lies more than 40 um from the other
+flip-flops of its leaf first gets a copy of that leaf's buffer of its own,
+driven from the same net and placed at the register. In run full_fc54159
+the builder put ``u_update.deq_valid_q`` on one leaf with six SRAM control
+registers 69 um away; its clock pin read 119 ps of slew at the typical
+corner and came 70 ps after the mean at the slow one. A leaf buffer that lies
 more than 10 um from the centroid of its sinks, or whose way there crosses a
 macro or the keep-out, is moved to that centroid, or beside the obstacle that
 covers it. In the small gated trees the builder leaves its leaf buffers at
@@ -277,7 +282,11 @@ ports carry the scan clock, so the two trees must arrive together. The
 implementation flow also keeps the hold checks between the two functional
 clocks, which then match shift mode's. Setup and hold are repaired at the
 slow and fast corners with a setup margin of 30 ps and a hold margin of
-15 ps. ``make clock-report``
+15 ps. Slew and load are repaired with margins of 15% and 10%, and once
+more on the final global routes with a slew margin of 30%: in run
+full_fc54159 the far loads of one net read 1.25 times their global-route
+slew on the extracted detailed routes, 321.7 ps against the limit of
+320 ps. ``make clock-report``
 gives the latency, skew and slew of each clock and the spread of the port
 registers, one corner a run.
 
