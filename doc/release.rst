@@ -37,21 +37,25 @@ Status
 Release 1.1 is not made yet. Run full_fc54159 built its layout with
 ``make signoff`` of commit ``fc54159`` at the pinned 12 threads, in a new
 work area, with no hand edit. The whole sign-off run gave SIGNOFF FAIL with
-27 checks passed and two failed, and no ``--release`` run was made:
+27 checks passed and two failed: electrical (the two farthest loads of one
+long data net at 322.8 ps of slew against 320 ps) and clocks (the port
+register ``u_update.deq_valid_q`` on a clock leaf about 60 um away, with
+119.3 ps of clock slew at TT against 60 ps, and 70.0 ps after its clock's
+mean at SS against 50 ps). The record is ``runs/full_fc54159.rst``.
 
-- electrical: the two farthest loads of one long data net, which a
-  ``BUFx8`` at its fastest threshold drives to 18 loads over about 95 um,
-  are at 321.7 ps (SS) and 322.8 ps (FF) of slew against 320 ps;
-- clocks: the port register ``u_update.deq_valid_q`` hangs on a clock leaf
-  about 60 um away, with 119.3 ps of clock slew at TT against 60 ps, and
-  70.0 ps after its clock's mean arrival at SS against 50 ps.
-
-Both stand in ``signoff/pending`` with their causes. Each needs a new
-route. Everything else passed, the ten faults included. Every own check
-and view check passed on the layout, except the own clock report, which
-fails on the same register. The record is ``runs/full_fc54159.rst``.
-``make signoff`` of a clean checkout of main builds this layout; release
-1.0 is rebuilt from a checkout of ``da4e6e9``.
+Commit ``1c1067d`` gives a port register far from the other flip-flops of
+its leaf a leaf buffer of its own in the tree stage, and takes a 30% slew
+margin in the repair on the final global routes. Run full_1c1067d,
+``make signoff`` of that commit in the same work area, passed both items
+(worst data slew 287.8 ps; port registers within 31.2 ps of the mean) but
+still gave SIGNOFF FAIL, with 27 checks passed: two other register clock
+pins, far sinks of two leaves of small gated trees, read up to 68.9 ps of
+clock slew at TT. It was stopped after the sign-off run. The record is
+``runs/full_1c1067d.rst``. Commit ``f85624f`` adds a clock leaf split to
+the ECO stage, whose first run had not finished when these notes were
+written; no ``--release`` run was made. ``make signoff`` of a clean
+checkout of main builds the layout with the leaf split; release 1.0 is
+rebuilt from a checkout of ``da4e6e9``.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -62,25 +66,25 @@ Before and after
 
    * - figure
      - release 1.0 (release_da4e6e9)
-     - release 1.1 layout (full_fc54159)
+     - release 1.1 layout (full_1c1067d)
    * - setup slack, func SS / TT / FF
      - +21.9 / +137.4 / +153.4 ps
-     - +5.4 / +136.8 / +153.1 ps
+     - +1.5 / +137.4 / +153.5 ps
    * - hold slack, func SS / TT / FF
      - +28.3 / +18.7 / +10.0 ps
-     - +32.1 / +20.9 / +9.2 ps
+     - +30.5 / +18.5 / +9.7 ps
    * - hold slack, shift SS / TT / FF
      - +24.8 / +16.4 / +4.8 ps
-     - +32.1 / +20.9 / +9.2 ps
+     - +30.5 / +18.5 / +9.7 ps
    * - clock slew TT, worst port register spread SS
      - 59.3 ps, 19.9 ps
-     - 119.3 ps, 70.0 ps
+     - 68.9 ps (fail, two pins), 31.2 ps
    * - placed cells, cell area
      - 77,986, 9,094.1 um2
-     - 78,032, 9,062.4 um2
+     - 78,230, 9,092.1 um2
    * - wire length
      - 592,102 um
-     - 597,760 um
+     - 598,135 um
    * - router markers, DRC violations
      - 0, 0
      - 0, 0
@@ -108,10 +112,10 @@ Fixed since release 1.0
 Known weaknesses and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The two failed checks above.
-- Hold at FF is +9.2 ps in both modes, under the project's 10 ps aim
-  (``hold_ff`` in ``signoff/pending``), and setup at SS is +5.4 ps, on
-  ``in_valid`` to the enable of the S0 clock gate.
+- The failed clock slew item above.
+- Hold at FF is +9.7 ps in both modes, under the project's 10 ps aim
+  (``hold_ff`` in ``signoff/pending``), and setup at SS is +1.5 ps, on
+  ``in_valid`` to the enable of the S0 clock gate (run full_1c1067d).
 - The README's open items list the limits of the new directed tests, the
   assumptions behind the bridge's closing after a core reset, and the
   longest times of the interface that were derived rather than measured.

@@ -386,16 +386,28 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker, no hand edit)
      - 9,062 (final)
      - full_fc54159.rst
+   * - full_1c1067d
+     - ``make signoff`` of commit ``1c1067d`` (the tree stage gives a port register far from its leaf a leaf buffer of its own; the repair on the final global routes takes a 30% slew margin) in full_fc54159's work area at 12 threads, the stages from the clock tree on run again; stopped after the sign-off run: sign-off FAIL on clock slew at TT alone (two far pins of two gated leaves, 68.9 ps against 60), the electrical and port skew items pass
+     - 78,230 (final)
+     - +0.001 (sign-off, func, SS)
+     - 0
+     - +0.0097 both modes (FF)
+     - 0 (after 34 rounds)
+     - 0 (no router marker, no hand edit)
+     - 9,092 (final)
+     - full_1c1067d.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_fc54159, made by ``make picture-final``, and ``runs/eco1_area.png``
+full_1c1067d, made by ``make picture-final POST_NEEDS= FLOW_THREADS=2`` on
+that run's build after it was stopped, and ``runs/eco1_area.png``
 shows the cells and wires that ECO 1 added in run eco1_eacba87.
 ``runs/signoff.csv`` holds the figures that the whole sign-off run of
-``make signoff`` in full_fc54159 recorded for ``mca``, and those that
+``make signoff`` in full_1c1067d recorded for ``mca`` (before it, those of
+full_fc54159), and those that
 the sign-off run of eco1_eacba87 recorded for ``mca-eco1``. Release
 1.0's figures for ``mca`` are those of release_da4e6e9, in the file at commit
 ``c94dd2a``; before that run, the file held those of clean_3172969,

@@ -40,26 +40,40 @@ each with the test and the fault that covers it.
 
 Run full_fc54159 built release 1.1's layout with `make signoff` of
 commit `fc54159` at the default 12 threads, in a new work area with no hand
-edit, and ran the whole sign-off on it. `signoff run signoff/mca.toml`
-gave **SIGNOFF FAIL**, with 27 checks passed and two failed:
+edit. `signoff run signoff/mca.toml` gave **SIGNOFF FAIL**, with 27 checks
+passed and two failed: electrical (the two far loads of one long data net
+at 322.8 ps of slew against 320) and clocks (the port register
+`u_update.deq_valid_q` on a clock leaf 60 um away, 119.3 ps of clock slew
+at TT against 60, and 70.0 ps after its clock's mean against 50). The
+record is [runs/full_fc54159.rst](runs/full_fc54159.rst).
 
-- electrical: two pins are over the 320 ps slew limit, the far loads of one
-  long data net (321.7 ps at SS, 322.8 ps at FF);
-- clocks: one port register, `u_update.deq_valid_q`, hangs on a clock leaf
-  about 60 um away, which gives it 119.3 ps of clock slew at TT (limit 60)
-  and puts it 70.0 ps after its clock's mean arrival (limit 50).
+Commit `1c1067d` mends both at their cause: the tree stage gives a port
+register that lies more than 40 um from the other flip-flops of its leaf a
+leaf buffer of its own, and the repair on the final global routes takes a
+30% slew margin, since the failing net's detailed routes read 1.25 times
+its global-route slew. Run full_1c1067d, `make signoff` of that commit in
+the same work area (the stamps kept synthesis, floorplan and placement),
+gave **SIGNOFF FAIL** with 27 checks passed: no data pin is over the slew
+limit (worst 287.8 ps) and every port register is within 31.2 ps of its
+clock's mean, but two other register clock pins read 68.9 ps of clock slew
+at TT against 60. They are far sinks of two leaves of the small gated trees
+whose sinks lie in two places, up to 100 um from their buffer, which the
+tree stage had moved to the centroid. The run was stopped after the
+sign-off run, so the own checks, the views and their checks did not run on
+its layout. Setup at SS is +1.5 ps, on `in_valid` to the enable of the S0
+clock gate, and hold at FF +9.7 ps. The record is
+[runs/full_1c1067d.rst](runs/full_1c1067d.rst); the picture above and the
+targets table are this run's, and the own-check rows name the run that
+made them.
 
-Both stand in `signoff/pending` with their causes; a run of
-`--only clocks,electrical` on the same build with those rows read OPEN on
-both. Each needs a new route, so release 1.1 is not made and no
-`--release` run was made. Timing, DRC, LVS, IR, equivalence, crossings,
-bench, coverage, mutants, the gate simulations and the ten faults all
-passed, and so did every own check and view check except the own clock
-report, which fails on the same register. Setup at SS is +5.4 ps and hold
-at FF +9.2 ps, both under release 1.0's margins (+21.9 ps and +10.0 ps).
-The record is [runs/full_fc54159.rst](runs/full_fc54159.rst). The picture
-above and the targets table are those of this run; release 1.0's figures
-are in its record and in the release notes.
+Commit `f85624f` adds a clock leaf split to the ECO stage
+(`flow/leaf_eco.tcl`): on the routed database, each group of sinks more
+than 45 um from their leaf buffer gets a copy of that buffer at the group,
+only the new and moved cells are placed, and the changed nets are routed
+again, globally and in detail. Its first run, on run full_1c1067d's routed
+database, had not finished when these records were written, so release
+1.1 is not made and no `--release` run was made. The clock slew row in
+`signoff/pending` says so.
 
 ## Release 1.0
 
@@ -85,32 +99,38 @@ the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +5.4 ps at SS (`in_valid` to the S0 clock gate's enable), +136.8 ps at TT, +153.1 ps at FF; hold +32.1 ps at SS, +20.9 ps at TT, +9.2 ps at FF (under the 10 ps aim, see the open items) | sign-off, run full_fc54159 |
-| fabric clock | 500 MHz | worst fab_clk path +107.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_fc54159 |
-| scan shift clock | 100 MHz | setup +4.35 ns at SS; hold +9.2 ps at FF on a functional path, +20.9 ps at TT, +32.1 ps at SS; output hold passes | sign-off, run full_fc54159 |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_fc54159 |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_fc54159 |
-| latency | at most 12 cycles | 9 cycles | every bench run, run full_fc54159 |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_fc54159 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +1.5 ps at SS (`in_valid` to the S0 clock gate's enable), +137.4 ps at TT, +153.5 ps at FF; hold +30.5 ps at SS, +18.5 ps at TT, +9.7 ps at FF (under the 10 ps aim, see the open items) | sign-off, run full_1c1067d |
+| fabric clock | 500 MHz | worst fab_clk path +108.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_1c1067d |
+| scan shift clock | 100 MHz | setup +4.35 ns at SS; hold +9.7 ps at FF on a functional path, +18.5 ps at TT, +30.5 ps at SS; output hold passes | sign-off, run full_1c1067d |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_1c1067d |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_1c1067d |
+| latency | at most 12 cycles | 9 cycles | every bench run, run full_1c1067d |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_1c1067d |
 | cell list | no instance off the approved list, fill and taps included; no AOI or OAI cell with a three-input leg | the leg rule applied by function removes `A2O1A1O1Ixp25`; the audit passes on the synthesized, placed, clock-tree, global-route, ECO, routed and final databases and the final netlist | own check, run full_fc54159 |
 | SLVT share | at most 28% | 25.9% synthesized, 18.7% placed, 19.4% final | own check, run full_fc54159 |
-| placed cells | about 48,000 | 78,032 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_fc54159 |
-| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.1% placed and 54.8% final with this flow | run full_8954610; placement report and floorplan check, run full_fc54159 |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_fc54159 |
+| placed cells | about 48,000 | 78,230 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_1c1067d |
+| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.1% placed (run full_fc54159, kept in full_1c1067d) and 54.9% final | run full_8954610; placement report, run full_fc54159; sign-off, run full_1c1067d |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_1c1067d |
 | keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um, over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,685,711 wire and via shapes | own check, run full_fc54159 |
 | pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_fc54159 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow after 35 rounds; no router marker after detailed routing, no hand edit | sign-off, run full_fc54159 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows; with seeds 2 to 5, 184 of 368 windows, each 0); lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_fc54159 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_fc54159 |
-| power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_fc54159 |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | **missed** on one register: `u_update.deq_valid_q` is +70.0 ps (SS), +66.4 ps (TT), +65.8 ps (FF) from the mean, and its leaf gives 119.3 ps of clock slew at TT; every other port register and clock pin is within the limits. `core_clk` insertion 444.1 ps mean, 113.0 ps skew at SS; `fab_clk` 447.6 ps and 16.0 ps | sign-off (clocks FAIL) and own clock report, run full_fc54159 |
-| data slew | at most 320 ps | **missed** on two pins: 321.7 ps at SS, 322.8 ps at FF, the far loads of one net | sign-off (electrical FAIL), run full_fc54159 |
+| signal layers | M1 to M7 | no net above M7; global route without overflow after 34 rounds; no router marker after detailed routing, no hand edit | sign-off, run full_1c1067d |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows); lvs passes (metal traced to cell pins, no LVS deck in the kit). Run full_fc54159's layout also passed seeds 2 to 5, 184 of 368 windows | sign-off, runs full_1c1067d and full_fc54159 |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_1c1067d |
+| power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_1c1067d |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 31.2 ps of the mean (SS); clock slew **missed** on two pins: 68.9 ps at TT on `u_table.s3_cost_q[4]`, a far sink of a gated leaf. `core_clk` insertion 443.0 ps mean, 126.4 ps skew at SS; `fab_clk` 447.7 ps mean | sign-off (clocks FAIL), run full_1c1067d |
+| data slew | at most 320 ps | worst 287.8 ps at SS (`place19643/A`) | sign-off, run full_1c1067d |
 | no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_fc54159 |
 | clock gating | throughout | 6,617 of 6,814 flip-flops and latches behind 191 clock gates (97.1%); the other 197 are in registers of one to seven bits that traffic writes on most cycles, the pool's request pointers, and the 64 sticky dequeue error bits; the check passes | own check, run full_fc54159 |
 | full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_fc54159 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_fc54159 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_fc54159 |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off, run full_fc54159 |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_1c1067d |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_1c1067d |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off, run full_1c1067d |
+
+
+The own checks (cell audit, SLVT share, keep-out, pins, four-state reset,
+clock gating, scan) did not run on run full_1c1067d's layout, which was
+stopped after its sign-off run; their rows give run full_fc54159's
+results, on the same floorplan and placement.
 
 ## Building and testing
 
@@ -164,20 +184,23 @@ only documents, records, the pending list and the picture.
 
 ## Open items and known weaknesses
 
-- Release 1.1's layout fails two sign-off checks (run full_fc54159, both in
-  `signoff/pending`). Electrical: `net19406`, which a `BUFx8` at its
-  fastest threshold (`place19423`, on the fan-out of `u_admit.keep`) drives
-  to 18 loads over about 95 um, reaches 321.7 ps (SS) and 322.8 ps (FF) at
-  its two farthest loads against 320 ps; the repair after global route met
-  the limit with its 15% margin on the estimated wires, and the detailed
-  routes came out longer. The ECO stage swaps thresholds only, so the net
-  must be split or its driver resized and routed again. Clocks: the tree
-  stage hung the port register `u_update.deq_valid_q`, at (112.4, 78.8) um,
-  on a leaf of the port-register tree with six SRAM control registers at
-  about (94, 130) um and moved the leaf buffer to them, so its 60 um leaf
-  wire gives 119.3 ps of clock slew at TT and makes it 70.0 ps late; the
-  tree stage must keep each port register's leaf near it. Both need a new
-  route, which this session did not have the time for.
+- Release 1.1's layout fails one sign-off check (run full_1c1067d, in
+  `signoff/pending`): two register clock pins read up to 68.9 ps of clock
+  slew at TT against 60 ps. The tree stage moves each leaf buffer to the
+  centroid of its sinks, and some leaves of the small gated trees have
+  sinks in two places: one leaf of `u_table.s3_clk` drove six registers at
+  x = 130 um and `u_table.s3_cost_q[4]` at x = 18 um, 100 um from the
+  buffer. The clock leaf split of the ECO stage (commit `f85624f`,
+  `flow/leaf_eco.tcl`) gives such sinks a buffer of their own on the
+  routed database; its first run had not finished when these records were
+  written, and its detailed routing on a routed database redoes every
+  iteration over the whole die (about 15 minutes each at 12 threads) and
+  stopped once on DRT-1231 at a pin it had not touched, which the stage
+  then routes again. The leaf split should move into the tree stage, where
+  it needs no second routing. Run full_fc54159's two failures (a long data
+  net at 322.8 ps of slew; the port register `u_update.deq_valid_q` on a
+  60 um clock leaf) are mended by commit `1c1067d` and pass in run
+  full_1c1067d.
 - The directed tests of release 1.1's repairs (`eco/tb_repairs.patch`)
   have known limits. The pool test (in `test=prune`) requires that the
   entry is handed out again before the second read is answered in at least
@@ -209,18 +232,23 @@ only documents, records, the pending list and the picture.
   bench that printed every access (not committed), measured 5 to 8 wait
   states for register accesses, 10 to 12 for table commands, up to 21
   after a fabric reset, and 1 to 6 for accesses that end with ERROR.
-- Global routing of release 1.1 needed 35 rounds to clear its overflow
-  (the flow allows 100): the keep-out's east edge at 98.82 um cuts the
+- Global routing of release 1.1 needed 35 rounds to clear its overflow in
+  run full_fc54159 and 34 in run full_1c1067d (the flow allows 100): the keep-out's east edge at 98.82 um cuts the
   routing cell column from 98.61 to 99.18 um, and 19 nets turn round its
   north-east corner there. Release 1.0, with the edge at 99.252 um, routed
   without overflow in 30.
-- Hold at the fast corner is +9.17 ps in both modes in run full_fc54159,
-  under the project's 10 ps aim, on `u_table.g_bank[7].u_bank.s1_row_q[2]`
-  to the address pin of bank 7's check-bit SRAM. Release 1.0 held +10.0 ps
-  in functional mode and +4.8 ps in shift mode (on `scan_in[4]`). The aim
-  stands in `signoff/pending` as a row of the project's own (`hold_ff`),
-  which sign-off does not judge. Setup at SS is +5.4 ps, on `in_valid` to
-  the enable of the S0 clock gate, against release 1.0's +21.9 ps.
+- Hold at the fast corner is +9.7 ps in both modes in run full_1c1067d
+  (+9.17 ps in full_fc54159), under the project's 10 ps aim, on
+  `u_admit.alloc_ptr[1]` to the write data of the pool SRAM
+  `u_pool.u_word_b.u_ram`. Release 1.0 held +10.0 ps in functional mode
+  and +4.8 ps in shift mode (on `scan_in[4]`). The aim stands in
+  `signoff/pending` as a row of the project's own (`hold_ff`), which
+  sign-off does not judge. Setup at SS is +1.5 ps in run full_1c1067d
+  (+5.4 ps in full_fc54159), on `in_valid` to the enable of the S0 clock
+  gate, against release 1.0's +21.9 ps: on run full_1c1067d's global-route
+  database the enable logic sits near x = 134 to 167 um, by the other inputs of the gate's enable, while the
+  port is at the west edge and the gate at x = 20 um, so the path crosses
+  the die twice.
 - DRC: sign-off checks a draw of the die's 368 windows in each run, 74 of
   them, and further seeds draw others. Release 1.1's layout was checked on
   the default draw and seeds 2 to 5, 184 of the 368 windows (50%), each run with 0 violations (run full_fc54159, `runs/full_fc54159_drc_windows.txt`); ECO 1's layout on release 1.0 was
