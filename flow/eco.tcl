@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_IN) 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 

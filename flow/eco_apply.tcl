@@ -1,6 +1,6 @@
 # Threshold-voltage swaps on the routed database
 
-read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
 # Note which nets are routed

@@ -205,15 +205,7 @@ ECO_CLOSE := ECO_CLOSE_HOLD_MARGIN=5 ECO_CLOSE_SETUP_TARGET=3 ECO_CLOSE_CLOCK_SL
 	ECO_CLOSE_HOLD_TARGET=10 ECO_CLOSE_SETUP_MARGIN=10
 REPAIR := REPAIR_WINDOW=0.5 REPAIR_HOLD=2 REPAIR_MOVE_SITES=2 REPAIR_DRT_ARGS=-no_pin_access
 
-FLOW_ECO_SCRIPTS := flow/leaf_eco.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
-
-# The clock leaf split (flow/leaf_eco.tcl): a sink more than LEAF_REACH um
-# from its leaf buffer gets a buffer of its own, shared by the far sinks
-# within LEAF_GROUP um of each other. In run full_1c1067d the four clock
-# pins that read 56.4 to 68.9 ps of slew at the typical corner after the
-# threshold swaps, against the limit of 60 ps, lay 59 to 100 um from their
-# leaf buffers.
-LEAF := LEAF_REACH=45 LEAF_GROUP=20
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_close.tcl
 
 # The ECO's own 5_route.odb is left in place when the ECO runs again. The
 # route stage's results must stay whole, or a failed ECO would send the
@@ -224,21 +216,17 @@ FLOW_ECO_OUTPUTS := $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/
 
 eco: route
 	@$(call stamp,begin,eco) --after route $(STAMP_ORFS) \
-		--set ROUTE_REPAIR=$(ROUTE_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) 'ECO_CLOSE=$(ECO_CLOSE)' 'REPAIR=$(REPAIR)' 'LEAF=$(LEAF)' \
+		--set ROUTE_REPAIR=$(ROUTE_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) 'ECO_CLOSE=$(ECO_CLOSE)' 'REPAIR=$(REPAIR)' \
 		--files flow/flow.mk constraints/mca_func.sdc $(FLOW_ECO_SCRIPTS) flow/route_repair.tcl \
 		--results $(FLOW_ECO_RESULTS) --outputs $(FLOW_ECO_OUTPUTS)
 	@if $(call stamp_changed,eco); then $(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_repair.odb; fi
 	@$(call stamp,record,eco)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ECO_SCRIPTS)
-	@echo "flow: clock leaf split on the routed database"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_eco.tcl RUN_LOG_NAME_STEM=5_4_leaf \
-		LEAF_IN=5_3_fillcell.odb LEAF_OUT=5_4_leaf.odb $(LEAF)
 	@echo "flow: timing ECO on the routed database, repair"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_IN=5_4_leaf.odb
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@echo "flow: timing ECO on the routed database, swaps"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply ECO_IN=5_4_leaf.odb
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	@echo "flow: timing ECO, clock slew at the typical corner"
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_typical \
 		ECO_CLOSE_CORNERS=typical $(ECO_CLOSE)
@@ -283,7 +271,7 @@ POST_NEEDS ?= final
 CTS_NEEDS ?= cts
 
 # Audit every stage of a finished layout, fillers and taps included
-FLOW_STAGES ?= 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_leaf.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
+FLOW_STAGES ?= 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_eco.odb 5_5_repair.odb 5_route.odb 6_final.odb 6_final.v
 
 audit-final: $(POST_NEEDS)
 	@echo "flow: cell audit of every stage"

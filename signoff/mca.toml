@@ -168,7 +168,6 @@ needs = [
     "build/flow/results/asap7/mca/base/3_place.odb",
     "build/flow/results/asap7/mca/base/4_cts.odb",
     "build/flow/results/asap7/mca/base/5_1_grt.odb",
-    "build/flow/results/asap7/mca/base/5_4_leaf.odb",
     "build/flow/results/asap7/mca/base/5_4_eco.odb",
     "build/flow/results/asap7/mca/base/5_5_repair.odb",
     "build/flow/results/asap7/mca/base/5_route.odb",
