@@ -51,11 +51,11 @@ margin in the repair on the final global routes. Run full_1c1067d,
 still gave SIGNOFF FAIL, with 27 checks passed: two other register clock
 pins, far sinks of two leaves of small gated trees, read up to 68.9 ps of
 clock slew at TT. It was stopped after the sign-off run. The record is
-``runs/full_1c1067d.rst``. Commit ``f85624f`` adds a clock leaf split to
-the ECO stage, whose first run had not finished when these notes were
-written; no ``--release`` run was made. ``make signoff`` of a clean
-checkout of main builds the layout with the leaf split; release 1.0 is
-rebuilt from a checkout of ``da4e6e9``.
+``runs/full_1c1067d.rst``. A clock leaf split on the routed database
+(commit ``f85624f``) ended its detailed routing with 1,348 spacing markers
+and was reverted (``61956ca``); no ``--release`` run was made.
+``make signoff`` of a clean checkout of main builds run full_1c1067d's
+layout; release 1.0 is rebuilt from a checkout of ``da4e6e9``.
 
 Before and after
 ~~~~~~~~~~~~~~~~

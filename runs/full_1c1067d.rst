@@ -126,9 +126,16 @@ routed again):
    [INFO FLW-0953] Leaf split: 9 leaf buffers added, 2 moved, 25 nets routed again: ...
 
 The detailed router, run on the routed database with the flow's
-arguments, went over the whole die in each iteration, about 15 minutes at
-12 threads: 1,587 markers after the first and 1,349 after the second; in
-the third it stopped with DRT-1231 on ``u_regs.tbl_hi_q[1]/SI``, a pin of
-a net that the split did not touch. The stage took that net's wires off
-and routed again from the first iteration (2,940, then 2,697 markers).
-The run had not finished when this record was written.
+arguments, went over the whole die in each of its first iterations, about
+15 minutes each at 12 threads: 1,587 markers after the first and 1,349
+after the second; then it stopped with DRT-1231 on
+``u_regs.tbl_hi_q[1]/SI``, a pin of a net that the split did not touch.
+The stage took that net's wires off and routed again: 2,940, 2,697, and
+then 1,348 markers in every iteration up to the 64th, where the router
+ended (560 metal spacing markers on M1, 775 on M2, 13 others). The markers
+lie all over the die, most of them south and east of the middle, not at the
+split leaves; their cause was not traced. The stage checked only that no
+net was left unrouted, so it passed this database on to the timing ECO,
+where the run was stopped by hand. Commit ``61956ca`` reverts ``f85624f``,
+so the flow is again that of ``1c1067d``. A split of far leaf sinks
+belongs in the tree stage, before routing.

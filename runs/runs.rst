@@ -396,6 +396,16 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker, no hand edit)
      - 9,092 (final)
      - full_1c1067d.rst
+   * - leaf_f85624f
+     - ``make signoff`` of commit ``f85624f`` (a clock leaf split in the ECO stage) on full_1c1067d's routed database: the split's detailed routing ended after 64 iterations with 1,348 spacing markers spread over the die; stopped by hand in the timing ECO, and the split reverted
+     - not measured (9 leaf buffers added)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 1,348 router markers
+     - not measured
+     - full_1c1067d.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the

@@ -66,14 +66,14 @@ clock gate, and hold at FF +9.7 ps. The record is
 targets table are this run's, and the own-check rows name the run that
 made them.
 
-Commit `f85624f` adds a clock leaf split to the ECO stage
-(`flow/leaf_eco.tcl`): on the routed database, each group of sinks more
-than 45 um from their leaf buffer gets a copy of that buffer at the group,
-only the new and moved cells are placed, and the changed nets are routed
-again, globally and in detail. Its first run, on run full_1c1067d's routed
-database, had not finished when these records were written, so release
-1.1 is not made and no `--release` run was made. The clock slew row in
-`signoff/pending` says so.
+Commit `f85624f` added a clock leaf split to the ECO stage, which gave
+each group of sinks more than 45 um from their leaf buffer a copy of that
+buffer on the routed database and routed the changed nets again. Its
+detailed routing on run full_1c1067d's routed database ended after 64
+iterations with 1,348 spacing markers spread over the die, so commit
+`61956ca` reverts it and the flow is again that of `1c1067d`. Release 1.1
+is not made, and no `--release` run was made. `make signoff` of a clean
+checkout of main builds run full_1c1067d's layout.
 
 ## Release 1.0
 
@@ -190,17 +190,16 @@ only documents, records, the pending list and the picture.
   centroid of its sinks, and some leaves of the small gated trees have
   sinks in two places: one leaf of `u_table.s3_clk` drove six registers at
   x = 130 um and `u_table.s3_cost_q[4]` at x = 18 um, 100 um from the
-  buffer. The clock leaf split of the ECO stage (commit `f85624f`,
-  `flow/leaf_eco.tcl`) gives such sinks a buffer of their own on the
-  routed database; its first run had not finished when these records were
-  written, and its detailed routing on a routed database redoes every
-  iteration over the whole die (about 15 minutes each at 12 threads) and
-  stopped once on DRT-1231 at a pin it had not touched, which the stage
-  then routes again. The leaf split should move into the tree stage, where
-  it needs no second routing. Run full_fc54159's two failures (a long data
-  net at 322.8 ps of slew; the port register `u_update.deq_valid_q` on a
-  60 um clock leaf) are mended by commit `1c1067d` and pass in run
-  full_1c1067d.
+  buffer. A clock leaf split on the routed database (commit `f85624f`,
+  reverted by `61956ca`) gave such sinks a buffer of their own, but its
+  detailed routing ended after 64 iterations with 1,348 spacing markers
+  spread over the die, whose cause was not traced, and the stage passed
+  that database on, since it checked only for unrouted nets
+  (`runs/full_1c1067d.rst`). The leaf split should move into the tree
+  stage, where it needs no second routing. Run full_fc54159's two
+  failures (a long data net at 322.8 ps of slew; the port register
+  `u_update.deq_valid_q` on a 60 um clock leaf) are mended by commit
+  `1c1067d` and pass in run full_1c1067d.
 - The directed tests of release 1.1's repairs (`eco/tb_repairs.patch`)
   have known limits. The pool test (in `test=prune`) requires that the
   entry is handed out again before the second read is answered in at least
