@@ -119,6 +119,99 @@ foreach name [dict keys [port_registers]] {
 utl::info FLW 949 "Clock tree: $split port registers given leaf buffers of their own."
 global_connect
 
+# Split a leaf whose sinks lie in places more than 40 um apart. The leaf
+# move below takes each leaf buffer to the centroid of its sinks, which for
+# such a leaf lies between them. In run full_1c1067d one leaf of
+# u_table.s3_clk drove six registers at x = 130 um and one at x = 18 um,
+# 100 um from its buffer, and one of u_admit.s7_clk drove registers at
+# x = 26, 133 to 137 and 156 um; two of those clock pins read up to 68.9 ps
+# of slew at the typical corner, against the kit's 60 ps. The sinks are
+# grouped in name order: each group takes the sinks within 40 um of its
+# first sink. The largest group keeps the leaf's buffer and its dummy loads;
+# each other group gets a copy of the buffer, driven from the same net and
+# placed at the group's centroid. The tree builder's delay chains are left
+# as they are. A split of the same kind on the routed database (commit
+# f85624f) ended its detailed routing with 1,348 markers. Run alone on the
+# finished clock tree database of run full_1c1067d, this split found 15
+# leaves and added 17 buffers; it has not yet run in the flow.
+set leaf_group_reach [expr {40.0 * $dbu}]
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set leaf_splits {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+            lappend sinks [list [$inst getName] $iterm [inst_center $inst]]
+        } elseif {![regexp {^(BUF|INV|CKINV)} $master] || ![dummy_load $inst]} {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    # The tree builder's delay chains keep their shape
+    if {[string match delaybuf* [$driver getName]]} continue
+    set rest [lsort -index 0 $sinks]
+    set groups {}
+    while {[llength $rest] > 0} {
+        set first [lindex $rest 0]
+        set group {}
+        set others {}
+        foreach sink $rest {
+            if {[manhattan [lindex $sink 2] [lindex $first 2]] <= $leaf_group_reach} {
+                lappend group $sink
+            } else {
+                lappend others $sink
+            }
+        }
+        lappend groups $group
+        set rest $others
+    }
+    if {[llength $groups] > 1} { lappend leaf_splits [list $net $driver $groups] }
+}
+set leaf_buffers 0
+foreach entry $leaf_splits {
+    lassign $entry net driver groups
+    set keep 0
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        if {[llength [lindex $groups $index]] > [llength [lindex $groups $keep]]} { set keep $index }
+    }
+    set upper [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $keep} continue
+        set group [lindex $groups $index]
+        set name [$driver getName]_split_[expr {$index + 1}]
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $buffer_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink - iterm at
+            $iterm disconnect
+            $iterm connect $buffer_net
+            set sum_x [expr {$sum_x + [lindex $at 0]}]
+            set sum_y [expr {$sum_y + [lindex $at 1]}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr leaf_buffers
+        utl::info FLW 950 [format "Clock tree: %d of the %d sinks of %s form a group of their own and get leaf buffer %s." \
+            [llength $group] [expr {[llength [concat {*}$groups]]}] [$net getName] $name]
+    }
+}
+utl::info FLW 951 "Clock tree: [llength $leaf_splits] leaves split, $leaf_buffers leaf buffers added."
+global_connect
+
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
