@@ -244,7 +244,13 @@ flip-flops of its leaf first gets a copy of that leaf's buffer of its own,
 driven from the same net and placed at the register. In run full_fc54159
 the builder put ``u_update.deq_valid_q`` on one leaf with six SRAM control
 registers 69 um away; its clock pin read 119 ps of slew at the typical
-corner and came 70 ps after the mean at the slow one. A leaf buffer that lies
+corner and came 70 ps after the mean at the slow one. A leaf whose sinks
+lie more than 40 um apart is then split: the sinks are grouped, each group
+taking those within 40 um of its first sink, the largest group keeps the
+leaf's buffer, and each other group gets a copy of it at its centroid. In
+run full_1c1067d a leaf of ``u_table.s3_clk`` drove one register 100 um
+from the others, whose clock pin read 68.9 ps of slew at the typical
+corner. A leaf buffer that lies
 more than 10 um from the centroid of its sinks, or whose way there crosses a
 macro or the keep-out, is moved to that centroid, or beside the obstacle that
 covers it. In the small gated trees the builder leaves its leaf buffers at

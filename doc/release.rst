@@ -53,9 +53,10 @@ pins, far sinks of two leaves of small gated trees, read up to 68.9 ps of
 clock slew at TT. It was stopped after the sign-off run. The record is
 ``runs/full_1c1067d.rst``. A clock leaf split on the routed database
 (commit ``f85624f``) ended its detailed routing with 1,348 spacing markers
-and was reverted (``61956ca``); no ``--release`` run was made.
-``make signoff`` of a clean checkout of main builds run full_1c1067d's
-layout; release 1.0 is rebuilt from a checkout of ``da4e6e9``.
+and was reverted (``61956ca``); commit ``798b0c8`` makes the split in
+the tree stage, and has not yet been laid out. No ``--release`` run was
+made. Run full_1c1067d's layout is rebuilt from a checkout of ``61956ca``,
+release 1.0's from a checkout of ``da4e6e9``.
 
 Before and after
 ~~~~~~~~~~~~~~~~

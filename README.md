@@ -71,9 +71,15 @@ each group of sinks more than 45 um from their leaf buffer a copy of that
 buffer on the routed database and routed the changed nets again. Its
 detailed routing on run full_1c1067d's routed database ended after 64
 iterations with 1,348 spacing markers spread over the die, so commit
-`61956ca` reverts it and the flow is again that of `1c1067d`. Release 1.1
-is not made, and no `--release` run was made. `make signoff` of a clean
-checkout of main builds run full_1c1067d's layout.
+`61956ca` reverts it and the flow is again that of `1c1067d`. Commit
+`798b0c8` makes the split in the tree stage instead, before routing: a
+leaf whose sinks lie more than 40 um apart keeps its buffer for the largest
+group, and each other group gets a copy of it at its centroid. Run alone
+on run full_1c1067d's clock tree database it found 15 leaves and added 17
+buffers; it has not yet run in the flow, so `make signoff` of a clean
+checkout of main builds a layout that has not been built yet, and run
+full_1c1067d's layout is rebuilt by `make signoff` of a checkout of
+`61956ca`. Release 1.1 is not made, and no `--release` run was made.
 
 ## Release 1.0
 
@@ -195,8 +201,9 @@ only documents, records, the pending list and the picture.
   detailed routing ended after 64 iterations with 1,348 spacing markers
   spread over the die, whose cause was not traced, and the stage passed
   that database on, since it checked only for unrouted nets
-  (`runs/full_1c1067d.rst`). The leaf split should move into the tree
-  stage, where it needs no second routing. Run full_fc54159's two
+  (`runs/full_1c1067d.rst`). Commit `798b0c8` makes the split in the
+  tree stage, where it needs no second routing; it has not yet run in the
+  flow. Run full_fc54159's two
   failures (a long data net at 322.8 ps of slew; the port register
   `u_update.deq_valid_q` on a 60 um clock leaf) are mended by commit
   `1c1067d` and pass in run full_1c1067d.
