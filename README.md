@@ -167,11 +167,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `fc54159`, with an empty `HOME`, passed in 24
-minutes, beside the detailed routing of run full_fc54159, and one on a
-fresh clone of `e8f9d2b`, with the pending rows of the two failed checks,
-passed in 33 minutes, beside DRC runs. The commits after `fc54159` change
-only documents, records, the pending list and the picture.
+fresh clone of commit `78dcbc7`, with an empty `HOME`, passed in 23
+minutes. The commits after it revert the clock leaf split of the ECO stage
+(whose scripts `make test` does not run), add the tree stage's leaf split
+(which it does not run either) and change documents and the pending list.
 
 ## Layout of the repository
 
