@@ -139,3 +139,18 @@ net was left unrouted, so it passed this database on to the timing ECO,
 where the run was stopped by hand. Commit ``61956ca`` reverts ``f85624f``,
 so the flow is again that of ``1c1067d``. A split of far leaf sinks
 belongs in the tree stage, before routing.
+
+The tree stage's split
+----------------------
+
+Commit ``798b0c8`` makes the split in the tree stage, before routing. Run
+alone on this run's clock tree database (``4_cts.odb``) it found 15 leaves
+and added 17 buffers. A ``make signoff`` of ``0cd38db``, started in this
+work area, made the same 15 splits in its tree stage (14 min 47 s; 4,385
+hold buffers), and its global route ended without overflow after 20 extra
+rounds, with 724,425 um of wire. The timing repair on the global routes
+ended with ``in_valid`` to the S0 gate's enable as its worst path at
++5.3 ps in the repair's own table (this run: -1.6 ps), and the repair at
+the 15% slew margin inserted 124 buffers in 75 nets. That run was stopped
+before detailed routing, at the end of the session, and is not in the run
+table.

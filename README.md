@@ -76,8 +76,14 @@ iterations with 1,348 spacing markers spread over the die, so commit
 leaf whose sinks lie more than 40 um apart keeps its buffer for the largest
 group, and each other group gets a copy of it at its centroid. Run alone
 on run full_1c1067d's clock tree database it found 15 leaves and added 17
-buffers; it has not yet run in the flow, so `make signoff` of a clean
-checkout of main builds a layout that has not been built yet, and run
+buffers. A `make signoff` of main, started in full_1c1067d's work area
+at the end of this work, made the same 15 splits in its tree stage, and
+its global route ended without overflow after 20 extra rounds (724,425 um);
+the timing repair on the global routes ended with `in_valid` to the S0
+gate's enable as its worst path at +5.3 ps in the repair's own report
+(full_1c1067d: -1.6 ps). It was stopped there, before detailed routing,
+and has no record of its own yet. So `make signoff` of a clean checkout of
+main builds a layout that has not been finished yet, and run
 full_1c1067d's layout is rebuilt by `make signoff` of a checkout of
 `61956ca`. Release 1.1 is not made, and no `--release` run was made.
 
@@ -166,11 +172,10 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make eco` | on the routed database, the timing ECO: setup repair by threshold-voltage swaps alone, which keep every cell's layout and route (`flow/eco.tcl` finds them, `flow/eco_apply.tcl` makes them, `flow/eco_close.tcl` closes slew, setup and hold margins), then the routing repair at the detailed router's markers (`flow/route_repair.tcl`: a cell at each marker moves two sites aside, every other net is held as fixed wiring, and the nets at and near the marker are routed again; the result is kept only if the markers fall; it runs only with `ROUTE_REPAIR=1`, since on this design it left 21 new markers that the router did not see) |
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
-`build/` is a work folder and is not committed. A run of `.ci/run` on a
-fresh clone of commit `78dcbc7`, with an empty `HOME`, passed in 23
-minutes. The commits after it revert the clock leaf split of the ECO stage
-(whose scripts `make test` does not run), add the tree stage's leaf split
-(which it does not run either) and change documents and the pending list.
+`build/` is a work folder and is not committed. Runs of `.ci/run` on
+fresh clones with an empty `HOME` passed for commit `78dcbc7` in 23
+minutes and for `0cd38db` in 27 minutes, beside the flow's tree stage and
+global route; the commits after `0cd38db` change only the README.
 
 ## Layout of the repository
 
@@ -201,8 +206,8 @@ minutes. The commits after it revert the clock leaf split of the ECO stage
   spread over the die, whose cause was not traced, and the stage passed
   that database on, since it checked only for unrouted nets
   (`runs/full_1c1067d.rst`). Commit `798b0c8` makes the split in the
-  tree stage, where it needs no second routing; it has not yet run in the
-  flow. Run full_fc54159's two
+  tree stage, where it needs no second routing; its first run was stopped
+  before detailed routing. Run full_fc54159's two
   failures (a long data net at 322.8 ps of slew; the port register
   `u_update.deq_valid_q` on a 60 um clock leaf) are mended by commit
   `1c1067d` and pass in run full_1c1067d.
