@@ -175,7 +175,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 `build/` is a work folder and is not committed. Runs of `.ci/run` on
 fresh clones with an empty `HOME` passed for commit `78dcbc7` in 23
 minutes and for `0cd38db` in 27 minutes, beside the flow's tree stage and
-global route; the commits after `0cd38db` change only the README.
+global route; the commits after `0cd38db` change only the README and a
+run record.
 
 ## Layout of the repository
 
