@@ -335,6 +335,8 @@ reset. It is high in the cycle after an edge when, after that edge, fewer
 than 11 descriptors are held (accepted, and not yet taken from ``out_*`` or
 dropped), the free pool entries exceed the descriptors accepted and not yet
 written to the output queue or dropped, and no table access takes the cycle.
+A descriptor accepted at edge *a* stops counting at edge *a* + 8 if it is
+dropped, and is written to the output queue at edge *a* + 9 if it is admitted.
 Each table access from the AHB slave takes one cycle in which ``in_ready`` is
 low. While ``in_ready`` is low for another reason, the access takes one of
 those cycles and adds none. With ``out_ready`` held high and the pool not
@@ -400,12 +402,21 @@ AHB-Lite slave
 
 The slave serves 32-bit single transfers. ``SEQ`` is served like ``NONSEQ``,
 and ``IDLE`` and ``BUSY`` get a zero-wait OKAY. Each served access crosses to
-the core clock and back, so it takes wait states. A register access takes 5
-to 8, mostly 6, and a table command 10 to 12. The first access after a
-reset can take longer, at most 24 wait states after a fabric reset and at
-most 12 right after the fabric domain sees the core's release. An access
-that ends with ERROR takes 1 to 6. A transfer ends with a two-cycle ERROR
-when:
+the core clock and back, so it takes wait states, counted as the
+data-phase cycles with ``ahb_hreadyout`` low, the first cycle of an ERROR
+included. At any phase of ``fab_clk`` against ``core_clk`` at their rated
+frequencies, a register access takes 5 to 9, a read of ``CREDIT`` or
+``DEPTH`` 6 to 10, and a table command 9 to 13. Up to 3 of these come from
+the previous access, whose handshake must return first: with 3 or more idle
+cycles before its address phase, an access takes 5 or 6, 6 or 7, and 9 or
+10. The first access after a fabric reset takes at most 21, 22 and 25, and
+the first right after the fabric domain sees the core's release at most
+10, 11 and 14. An access that ends with ERROR because of its size, its
+alignment or a core seen in reset at its start takes 1. An address outside
+the register map is passed to the core and takes as long as a read of
+``CREDIT``: 6 to 10, at most 22 after a fabric reset and 11 after the
+core's release. An access that meets a core reset while it waits takes 2
+to 14. A transfer ends with a two-cycle ERROR when:
 
 - ``ahb_hsize`` is not 32-bit, or ``ahb_haddr[1:0]`` is not zero;
 - the address is not in the register map;
@@ -593,8 +604,9 @@ started before the reset, so that an old answer can't complete a new access.
 An access that ends with ERROR for its size, its alignment or a core in
 reset is not passed to the core and ends sooner.
 
-A core reset is seen by the fabric domain within 4 fabric cycles, however
-short the pulse. An access that meets it ends with ERROR. After the core
+A core reset is seen by the fabric domain within 4 fabric cycles when
+``core_rst_n`` is low for at least 200 ps, the shortest low time for which
+the block is built. An access that meets it ends with ERROR. After the core
 comes out of reset, accesses end with ERROR until the fabric domain sees the
 release, at most 6 fabric cycles after ``core_rst_n`` rises, and are served
 normally after that.

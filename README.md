@@ -230,19 +230,32 @@ run record.
   request raised before the fabric saw the reset is low by then rests on a
   fabric cycle (2 ns) being longer than the one core cycle by which two
   synchronizers can differ, and on `core_down` staying high for at least
-  two fabric cycles; neither is checked by a tool. A pulse on `core_rst_n`
-  too short to reset every flip-flop it reaches, shorter than the cells'
-  minimum reset pulse, could reset the core half without the fabric's view
-  and keep the core half closed, so that AHB accesses wait without end.
-  The slave has no time-out.
+  two fabric cycles; neither is checked by a tool. The interface asks for
+  a `core_rst_n` low time of at least 200 ps. The reset pins of the two
+  core reset synchronizers need at most 123 ps at the slow corner at the
+  slews that they have in run full_1c1067d's layout (122 ps at
+  `u_core_rst`, 47 ps at `u_core_rst_fab`), read with OpenSTA on
+  sign-off's extraction and taken from the library's minimum pulse width
+  tables; no check of the project holds a layout to this. A shorter pulse
+  could reset the core half without the fabric's view and keep the core
+  half closed, so that AHB accesses wait without end. The slave has no
+  time-out.
 - The interface's longest times are derived from the RTL, not measured at
   their limits: a pool response at most 133 edges after its request (129
-  pool writes at most, with the read ahead of it), and at most 24 AHB wait
-  states after a fabric reset and 12 right after the fabric domain sees the
-  core's release. The bench runs of release 1.1's RTL, with a copy of the
-  bench that printed every access (not committed), measured 5 to 8 wait
-  states for register accesses, 10 to 12 for table commands, up to 21
-  after a fabric reset, and 1 to 6 for accesses that end with ERROR.
+  pool writes at most, with the read ahead of it), and the AHB wait
+  states. These are sums of the bridge's synchronizer latencies, each of
+  which can take one cycle more by phase: the request into the core, the
+  access there (2 core cycles for a register, 4 for a read of `CREDIT` or
+  `DEPTH`, 10 for a table command), the acknowledge back and, for an
+  access that follows the previous one closely, the fall of the previous
+  request and then of its acknowledge and busy flag (up to 3 fabric
+  cycles). A fabric reset adds the 16-cycle hold, the core's release the
+  fall of the busy flag. A cycle model of the slave, the bridge and the
+  core's sequencer, written from the RTL and run over random clock phases
+  at 2000 ps and at 1990 to 2010 ps with jitter, with either outcome at
+  every synchronizer's first stage, gave the interface's bounds (the model
+  is not committed). The bench runs at one phase of the two clocks and
+  does not reach them.
 - Global routing of release 1.1 needed 35 rounds to clear its overflow in
   run full_fc54159 and 34 in run full_1c1067d (the flow allows 100): the keep-out's east edge at 98.82 um cuts the
   routing cell column from 98.61 to 99.18 um, and 19 nets turn round its
