@@ -231,9 +231,48 @@ proc shift_clock {target} {
     return 0
 }
 
+# Worst setup slack of the endpoints other than the target
+proc other_worst {target} {
+    set name [get_full_name $target]
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1] {
+        if {[get_full_name [get_property $path_end endpoint]] eq $name} continue
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+# Give a clock gate whose enable misses setup a faster threshold. Its setup
+# time falls with it: ICGx1 at 196 ps of enable slew needs 90 ps at SS in
+# RVT and 76 ps in LVT. Its gated clock then comes earlier too, so the swap
+# is kept only if the path gains, no other endpoint falls below the setup
+# target or its own slack if that was lower, and the design's worst hold
+# slack stays at the aim. In run full_bc41601 in_valid to the S0 gate's
+# enable missed by 6 ps with every data cell already at the fastest
+# threshold.
+proc swap_gate {target} {
+    global hold_target setup_target
+    if {[get_property $target direction] ne "input"} { return 0 }
+    set cell [get_cells -of_objects $target]
+    if {![string match ICG* [get_property $cell ref_name]]} { return 0 }
+    set slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
+    set others [other_worst $target]
+    set worst_hold [worst_slack -min]
+    set master [swap_faster $cell]
+    if {$master eq ""} { return 0 }
+    set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
+    if {$new_slack <= $slack || [other_worst $target] < min($others, $setup_target) || [worst_slack -min] < min($worst_hold, $hold_target)} {
+        swap_back $cell $master
+        return 0
+    }
+    keep $cell $master
+    return 1
+}
+
 # Mend the last setup misses, the largest cell delay of each path first,
 # keeping a swap only while it gains and leaves the cell's hold slack. Where
-# no data cell gains, the clock of the path's ends is shifted.
+# no data cell gains, the clock gate at the path's end is swapped faster,
+# and then the clock of the path's ends is shifted.
 if {$corners ne "typical"} {
     set setup_ends [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
         get_full_name [get_property $path_end endpoint]
@@ -273,6 +312,9 @@ if {$corners ne "typical"} {
                 keep $cell $master
                 set swapped 1
                 break
+            }
+            if {!$swapped} {
+                set swapped [swap_gate $target]
             }
             if {!$swapped} {
                 set swapped [shift_clock $target]
