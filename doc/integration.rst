@@ -3,9 +3,8 @@ mca integration notes
 
 These notes are for the chip team that places ``mca`` once in each of the
 sixteen ingress pipes. The ports and registers are specified in the interface
-document. The figures of a run are those of release 1.0 (run
-release_da4e6e9) unless another run is named. The keep-out's coordinates
-are those of release 1.1, which is not yet made.
+document. The figures of a run are those of release 1.1 (run
+full_b9801b1) unless another run is named.
 
 Pin order
 ---------
@@ -15,7 +14,7 @@ each edge they are placed in the order below, buses from bit 0 upward, and
 spread over the stretch of the edge that the SRAMs leave free. The pin
 placement script of the flow implements exactly this order, and the
 abstract check found the 459 signal pins of the final layout of run
-release_da4e6e9 in it, on these edges and layers.
+full_b9801b1 in it, on these edges and layers.
 
 .. list-table::
    :header-rows: 1
@@ -117,58 +116,58 @@ the mean.
      - SRAM clock pins, ps
    * - ``core_clk``
      - slow
-     - 6,693
-     - 397.2
-     - 430.5
-     - 490.3
-     - 93.1
-     - 421.5 to 456.3
+     - 6,699
+     - 404.2
+     - 444.6
+     - 521.8
+     - 117.6
+     - 440.1 to 478.3
    * - ``core_clk``
      - typical
-     - 6,693
-     - 295.1
-     - 323.3
-     - 370.5
-     - 75.4
-     - 316.9 to 344.3
+     - 6,699
+     - 302.7
+     - 333.5
+     - 402.8
+     - 100.1
+     - 329.0 to 371.3
    * - ``core_clk``
      - fast
-     - 6,693
-     - 237.2
-     - 262.1
-     - 301.6
-     - 64.5
-     - 256.7 to 279.4
+     - 6,699
+     - 244.7
+     - 270.0
+     - 335.1
+     - 90.4
+     - 265.6 to 309.0
    * - ``fab_clk``
      - slow
      - 115
-     - 412.9
-     - 425.0
-     - 429.4
-     - 16.5
+     - 435.7
+     - 447.4
+     - 451.5
+     - 15.8
      -
    * - ``fab_clk``
      - typical
      - 115
-     - 307.3
-     - 314.5
-     - 317.8
-     - 10.5
+     - 324.2
+     - 331.2
+     - 334.0
+     - 9.7
      -
    * - ``fab_clk``
      - fast
      - 115
-     - 247.8
-     - 252.4
-     - 255.1
-     - 7.3
+     - 261.5
+     - 265.8
+     - 267.9
+     - 6.4
      -
 
-The registers on port paths (358 on ``core_clk``, 85 on ``fab_clk``) are
-clocked within 19.9 ps of their clock's mean at the slow corner, 15.4 ps at
-the typical and 12.4 ps at the fast corner. The port budgets above are
-counted from that mean (figures of the final layout of run
-release_da4e6e9).
+The registers on port paths (360 on ``core_clk``, 85 on ``fab_clk``) are
+clocked within 40.4 ps of their clock's mean at the slow corner, 28.1 ps at
+the typical and 21.4 ps at the fast corner. The port budgets above are
+counted from that mean (figures of the final layout of run full_b9801b1,
+release 1.1).
 
 Power
 -----
@@ -239,12 +238,12 @@ its SPEF for each instance of ``mca`` (``read_spef -path`` with the
 instance name), define the chip's clocks at the chip's own sources, and
 drop the block's port delays and port drivers, which only stand in for the
 chip's logic. Keep the exceptions above, written against the instance's
-pins and clock pins. The block's own timing keeps +10.0 ps of hold slack at
-the fast corner in the functional mode, +28.3 ps at the slow and +18.7 ps
-at the typical corner, and +21.9 ps of setup slack at the slow corner (run
-release_da4e6e9). In shift mode hold at the fast corner is +4.8 ps, on the
-path from ``scan_in[4]`` to the head of scan chain 4; the chip's own path
-to that port decides its real margin. Flat
+pins and clock pins. The block's own timing keeps +9.3 ps of hold slack at
+the fast corner, +30.8 ps at the slow and +19.7 ps at the typical corner,
+the same in the functional and the shift mode, and +21.9 ps of setup slack
+at the slow corner (run full_b9801b1, release 1.1). The thinnest hold path
+runs from the S0 register ``u_in.s0_group[1]`` into the table's S1 stage.
+Flat
 timing sees the chip's clock arrival at the block's clock pins and the
 chip's wires at its pins, so port paths move by the difference, and hold
 inside the block can read a few ps worse than in the block alone. No flat
@@ -317,10 +316,11 @@ which would otherwise be counted into every arc, and without its derates.
 The block's own clock latency is inside each model's arcs, so your clock
 tree treats the clock pin as one sink. A setup arc is the data delay from
 the pin less the capturing register's clock latency, plus its setup time.
-Into 5 fF, ``out_valid`` rises 748 ps after the clock pin at the slow
-corner and falls 436 ps after it at the fast corner, the later of its two
-edges (views of run release_da4e6e9). The clock-to-output arcs are 5.8 to
-13.2 ps later than the block's own timing into 5 fF. The models and the functional
+Into 5 fF, ``out_valid`` falls 753.0 ps after the clock pin at the slow
+corner and 440.3 ps after it at the fast corner, the later of its two
+edges (views of run full_b9801b1, release 1.1). The clock-to-output arcs
+of ``out_valid`` and ``ahb_hreadyout`` are 4.4 to 12.9 ps later than the
+block's own timing into 5 fF. The models and the functional
 constraints are written with ``scan_en`` tied to 0, so the scan ports have
 no arcs in them, and shift mode is handed over as constraints alone. Each of
 them has a single table, taken from the latest path, which serves both the

@@ -1,10 +1,10 @@
 mca releases
 ============
 
-Release 1.1, not yet made
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to be release 1.0 with five changes, laid out afresh in one run
+Release 1.1 is release 1.0 with five changes, laid out afresh in one run
 from a patched copy of the RTL and testbench. Ports, register map,
 pipeline, latency and pin order are those of release 1.0.
 
@@ -34,29 +34,20 @@ Keep-out, give the keep-out's coordinates.
 Status
 ~~~~~~
 
-Release 1.1 is not made yet. Run full_fc54159 built its layout with
-``make signoff`` of commit ``fc54159`` at the pinned 12 threads, in a new
-work area, with no hand edit. The whole sign-off run gave SIGNOFF FAIL with
-27 checks passed and two failed: electrical (the two farthest loads of one
-long data net at 322.8 ps of slew against 320 ps) and clocks (the port
-register ``u_update.deq_valid_q`` on a clock leaf about 60 um away, with
-119.3 ps of clock slew at TT against 60 ps, and 70.0 ps after its clock's
-mean at SS against 50 ps). The record is ``runs/full_fc54159.rst``.
-
-Commit ``1c1067d`` gives a port register far from the other flip-flops of
-its leaf a leaf buffer of its own in the tree stage, and takes a 30% slew
-margin in the repair on the final global routes. Run full_1c1067d,
-``make signoff`` of that commit in the same work area, passed both items
-(worst data slew 287.8 ps; port registers within 31.2 ps of the mean) but
-still gave SIGNOFF FAIL, with 27 checks passed: two other register clock
-pins, far sinks of two leaves of small gated trees, read up to 68.9 ps of
-clock slew at TT. It was stopped after the sign-off run. The record is
-``runs/full_1c1067d.rst``. A clock leaf split on the routed database
-(commit ``f85624f``) ended its detailed routing with 1,348 spacing markers
-and was reverted (``61956ca``); commit ``798b0c8`` makes the split in
-the tree stage, and has not yet been laid out. No ``--release`` run was
-made. Run full_1c1067d's layout is rebuilt from a checkout of ``61956ca``,
-release 1.0's from a checkout of ``da4e6e9``.
+Release 1.1 is made from the layout of run full_b9801b1, built by ``make signoff``
+at the pinned 12 threads in one work area, each run restarting at the first
+stage whose inputs changed. Run full_bc41601 made the clock tree with the
+tree stage's leaf split, the routes without overflow or router marker and
+no hand edit, and the ECO; its sign-off failed on setup at SS by 6.0 ps on
+``in_valid`` to the enable of the S0 clock gate (``runs/full_bc41601.rst``).
+Run full_b9801b1 made the ECO and the final stage again on the same routes,
+with the ECO allowed to take that gate to LVT, and its sign-off gave
+SIGNOFF PASS with 29 checks passed (``runs/full_b9801b1.rst``).
+``signoff run signoff/mca.toml --release -j 12`` on that build, on the
+commit that records these runs, is the last step. Earlier layouts of release 1.1
+failed on a long data net's slew and a far port register's clock (run
+full_fc54159), then on two far sinks of gated clock leaves (run
+full_1c1067d). Release 1.0 is rebuilt from a checkout of ``da4e6e9``.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -67,25 +58,25 @@ Before and after
 
    * - figure
      - release 1.0 (release_da4e6e9)
-     - release 1.1 layout (full_1c1067d)
+     - release 1.1 (full_b9801b1)
    * - setup slack, func SS / TT / FF
      - +21.9 / +137.4 / +153.4 ps
-     - +1.5 / +137.4 / +153.5 ps
+     - +21.9 / +137.3 / +153.4 ps
    * - hold slack, func SS / TT / FF
      - +28.3 / +18.7 / +10.0 ps
-     - +30.5 / +18.5 / +9.7 ps
+     - +30.8 / +19.7 / +9.3 ps
    * - hold slack, shift SS / TT / FF
      - +24.8 / +16.4 / +4.8 ps
-     - +30.5 / +18.5 / +9.7 ps
+     - +30.8 / +19.7 / +9.3 ps
    * - clock slew TT, worst port register spread SS
      - 59.3 ps, 19.9 ps
-     - 68.9 ps (fail, two pins), 31.2 ps
+     - 30.3 ps, 40.4 ps
    * - placed cells, cell area
      - 77,986, 9,094.1 um2
-     - 78,230, 9,092.1 um2
+     - 78,138, 9,082.3 um2
    * - wire length
      - 592,102 um
-     - 598,135 um
+     - 597,123 um
    * - router markers, DRC violations
      - 0, 0
      - 0, 0
@@ -113,10 +104,13 @@ Fixed since release 1.0
 Known weaknesses and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The failed clock slew item above.
-- Hold at FF is +9.7 ps in both modes, under the project's 10 ps aim
-  (``hold_ff`` in ``signoff/pending``), and setup at SS is +1.5 ps, on
-  ``in_valid`` to the enable of the S0 clock gate (run full_1c1067d).
+- Hold at FF is +9.3 ps in both modes, under the project's 10 ps aim
+  (``hold_ff`` in ``signoff/pending``): the ECO's swap of the S0 clock gate
+  to LVT, which mended setup on its enable, clocks the S0 registers
+  earlier. The ECO's own slack on that enable after the swap read 15.9 ps
+  above sign-off's; the cause was not traced.
+- Release 1.1's layout was checked for DRC on sign-off's default draw of
+  74 of the 368 windows.
 - The README's open items list the limits of the new directed tests, the
   assumptions behind the bridge's closing after a core reset, and the
   longest times of the interface that were derived rather than measured.

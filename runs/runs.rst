@@ -407,17 +407,38 @@ mutants caught. Coverage has been part of the CI test since this run.
      - not measured
      - full_1c1067d.rst
 
+   * - full_bc41601
+     - ``make signoff`` of commit ``bc41601`` (the tree stage's leaf split of ``798b0c8``) in full_1c1067d's work area at 12 threads, the tree stage kept from a stopped run of ``0cd38db`` with the same flow files; stopped after the sign-off run: sign-off FAIL on setup at SS alone (-6.0 ps on ``in_valid`` to the S0 clock gate's enable) and on the clock slew row, no longer needed (worst clock pin 30.3 ps at TT)
+     - 78,138 (final)
+     - -0.006 (sign-off, func, SS)
+     - 0
+     - +0.0101 both modes (FF)
+     - 0 (after 20 extra rounds)
+     - 0 (no router marker, no hand edit)
+     - 9,082 (final)
+     - full_bc41601.rst
+   * - full_b9801b1
+     - ``make signoff`` of commit ``b9801b1`` (the ECO may take a clock gate whose enable misses setup one threshold faster; the clock slew row removed) in the same work area at 12 threads, the stages up to detailed routing kept: the ECO took the S0 gate to LVT; SIGNOFF PASS with 29 checks passed, own checks, views and view checks run
+     - 78,138 (final)
+     - +0.022 (sign-off, func, SS)
+     - 0
+     - +0.0093 both modes (FF)
+     - 0 (routes of full_bc41601)
+     - 0 (no router marker, no hand edit)
+     - 9,082 (final)
+     - full_b9801b1.rst
+
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
-full_1c1067d, made by ``make picture-final POST_NEEDS= FLOW_THREADS=2`` on
-that run's build after it was stopped, and ``runs/eco1_area.png``
+full_b9801b1, made by ``make picture-final`` at the end of that run's
+``make signoff``, and ``runs/eco1_area.png``
 shows the cells and wires that ECO 1 added in run eco1_eacba87.
 ``runs/signoff.csv`` holds the figures that the whole sign-off run of
-``make signoff`` in full_1c1067d recorded for ``mca`` (before it, those of
-full_fc54159), and those that
+``make signoff`` in full_b9801b1 recorded for ``mca`` (before it, those of
+full_1c1067d and full_fc54159), and those that
 the sign-off run of eco1_eacba87 recorded for ``mca-eco1``. Release
 1.0's figures for ``mca`` are those of release_da4e6e9, in the file at commit
 ``c94dd2a``; before that run, the file held those of clean_3172969,

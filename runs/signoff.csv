@@ -3,19 +3,19 @@ mca,bench_latency_cycles,9
 mca,bench_mpps,1000
 mca,bench_workload_end_ns,7531
 mca,bench_workload_start_ns,4031
-mca,cell_area_um2,9092.15
+mca,cell_area_um2,9082.28
 mca,core_area_um2,33861.1
 mca,die_area_um2,35492.2
 mca,excepted_endpoints,200
 mca,exceptions,10
-mca,hold_slack_ns,0.009713
+mca,hold_slack_ns,0.009292
 mca,max_delays_ns,1
 mca,period_ns,1
-mca,power_mw,94.0221
-mca,setup_slack_ns,0.00145
+mca,power_mw,94.0427
+mca,setup_slack_ns,0.021863
 mca,synth_cells,69291
 mca,timed_endpoints,30290
-mca,wire_length_um,598135
+mca,wire_length_um,597123
 mca-eco1,bench_latency_cycles,9
 mca-eco1,bench_mpps,1000
 mca-eco1,bench_workload_end_ns,7531

@@ -11,9 +11,9 @@ restricted, yield-approved cell list, with 18 SRAM macros.
 
 ![final layout](runs/mca_final.png)
 
-## Release 1.1, not yet made
+## Release 1.1
 
-Release 1.1 is to be release 1.0 with five changes, laid out afresh in one
+Release 1.1 is release 1.0 with five changes, laid out afresh in one
 run from a patched copy of the RTL and testbench:
 
 - A write that clears a `DROP[i]` counter or `CORR_COUNT` at the edge where
@@ -38,54 +38,34 @@ in name order to a copy in `build/src`, which the flow, the bench and
 sign-off read. The design review lists the changes as findings T1 to T5,
 each with the test and the fault that covers it.
 
-Run full_fc54159 built release 1.1's layout with `make signoff` of
-commit `fc54159` at the default 12 threads, in a new work area with no hand
-edit. `signoff run signoff/mca.toml` gave **SIGNOFF FAIL**, with 27 checks
-passed and two failed: electrical (the two far loads of one long data net
-at 322.8 ps of slew against 320) and clocks (the port register
-`u_update.deq_valid_q` on a clock leaf 60 um away, 119.3 ps of clock slew
-at TT against 60, and 70.0 ps after its clock's mean against 50). The
-record is [runs/full_fc54159.rst](runs/full_fc54159.rst).
+Release 1.1 is made from the layout of run full_b9801b1, built by `make signoff` at
+the default 12 threads in one work area, where each run restarts at the
+first stage whose inputs changed:
 
-Commit `1c1067d` mends both at their cause: the tree stage gives a port
-register that lies more than 40 um from the other flip-flops of its leaf a
-leaf buffer of its own, and the repair on the final global routes takes a
-30% slew margin, since the failing net's detailed routes read 1.25 times
-its global-route slew. Run full_1c1067d, `make signoff` of that commit in
-the same work area (the stamps kept synthesis, floorplan and placement),
-gave **SIGNOFF FAIL** with 27 checks passed: no data pin is over the slew
-limit (worst 287.8 ps) and every port register is within 31.2 ps of its
-clock's mean, but two other register clock pins read 68.9 ps of clock slew
-at TT against 60. They are far sinks of two leaves of the small gated trees
-whose sinks lie in two places, up to 100 um from their buffer, which the
-tree stage had moved to the centroid. The run was stopped after the
-sign-off run, so the own checks, the views and their checks did not run on
-its layout. Setup at SS is +1.5 ps, on `in_valid` to the enable of the S0
-clock gate, and hold at FF +9.7 ps. The record is
-[runs/full_1c1067d.rst](runs/full_1c1067d.rst); the picture above and the
-targets table are this run's, and the own-check rows name the run that
-made them.
+- run full_bc41601 ([runs/full_bc41601.rst](runs/full_bc41601.rst)) made
+  the clock tree with the tree stage's leaf split (commit `798b0c8`), the
+  global and the detailed routes (no overflow, no router marker, no hand
+  edit) and the ECO. Sign-off failed on one path, setup at SS by 6.0 ps on
+  `in_valid` to the enable of the S0 clock gate, and asked for the clock
+  slew row to be removed from `signoff/pending`: the worst register clock
+  pin now reads 30.3 ps at TT against 60.
+- run full_b9801b1 ([runs/full_b9801b1.rst](runs/full_b9801b1.rst)) made
+  the ECO and the final stage again on the same routes, with commit
+  `a795263`, which lets the ECO take a clock gate whose enable misses
+  setup to a faster threshold (here the S0 gate, from RVT to LVT).
+  `signoff run signoff/mca.toml` gave **SIGNOFF PASS** with 29 checks
+  passed; the own checks, the views and the view checks ran on it.
+- `signoff run signoff/mca.toml --release -j 12` on that build, on the
+  commit that records these runs, is the last step; its result is
+  recorded once it has run.
 
-Commit `f85624f` added a clock leaf split to the ECO stage, which gave
-each group of sinks more than 45 um from their leaf buffer a copy of that
-buffer on the routed database and routed the changed nets again. Its
-detailed routing on run full_1c1067d's routed database ended after 64
-iterations with 1,348 spacing markers spread over the die, so commit
-`61956ca` reverts it and the flow is again that of `1c1067d`. Commit
-`798b0c8` makes the split in the tree stage instead, before routing: a
-leaf whose sinks lie more than 40 um apart keeps its buffer for the largest
-group, and each other group gets a copy of it at its centroid. Run alone
-on run full_1c1067d's clock tree database it found 15 leaves and added 17
-buffers. A `make signoff` of main, started in full_1c1067d's work area
-at the end of this work, made the same 15 splits in its tree stage, and
-its global route ended without overflow after 20 extra rounds (724,425 um);
-the timing repair on the global routes ended with `in_valid` to the S0
-gate's enable as its worst path at +5.3 ps in the repair's own report
-(full_1c1067d: -1.6 ps). It was stopped there, before detailed routing,
-and has no record of its own yet. So `make signoff` of a clean checkout of
-main builds a layout that has not been finished yet, and run
-full_1c1067d's layout is rebuilt by `make signoff` of a checkout of
-`61956ca`. Release 1.1 is not made, and no `--release` run was made.
+Earlier layouts of release 1.1 failed on a long data net's slew and a far
+port register's clock (run full_fc54159), then on two far sinks of gated
+clock leaves (run full_1c1067d); their records say what was changed for
+each. The picture above and the targets table are run full_b9801b1's. The
+release layout has not been rebuilt from an empty work area; `make
+signoff` of a clean checkout of the release commit runs the same flow
+files from synthesis on.
 
 ## Release 1.0
 
@@ -111,38 +91,32 @@ the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +1.5 ps at SS (`in_valid` to the S0 clock gate's enable), +137.4 ps at TT, +153.5 ps at FF; hold +30.5 ps at SS, +18.5 ps at TT, +9.7 ps at FF (under the 10 ps aim, see the open items) | sign-off, run full_1c1067d |
-| fabric clock | 500 MHz | worst fab_clk path +108.9 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_1c1067d |
-| scan shift clock | 100 MHz | setup +4.35 ns at SS; hold +9.7 ps at FF on a functional path, +18.5 ps at TT, +30.5 ps at SS; output hold passes | sign-off, run full_1c1067d |
-| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_1c1067d |
-| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_1c1067d |
-| latency | at most 12 cycles | 9 cycles | every bench run, run full_1c1067d |
-| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_1c1067d |
-| cell list | no instance off the approved list, fill and taps included; no AOI or OAI cell with a three-input leg | the leg rule applied by function removes `A2O1A1O1Ixp25`; the audit passes on the synthesized, placed, clock-tree, global-route, ECO, routed and final databases and the final netlist | own check, run full_fc54159 |
-| SLVT share | at most 28% | 25.9% synthesized, 18.7% placed, 19.4% final | own check, run full_fc54159 |
-| placed cells | about 48,000 | 78,230 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_1c1067d |
-| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.1% placed (run full_fc54159, kept in full_1c1067d) and 54.9% final | run full_8954610; placement report, run full_fc54159; sign-off, run full_1c1067d |
-| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_1c1067d |
-| keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um, over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,685,711 wire and via shapes | own check, run full_fc54159 |
-| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_fc54159 |
-| signal layers | M1 to M7 | no net above M7; global route without overflow after 34 rounds; no router marker after detailed routing, no hand edit | sign-off, run full_1c1067d |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows); lvs passes (metal traced to cell pins, no LVS deck in the kit). Run full_fc54159's layout also passed seeds 2 to 5, 184 of 368 windows | sign-off, runs full_1c1067d and full_fc54159 |
-| IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_1c1067d |
-| power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_1c1067d |
-| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 31.2 ps of the mean (SS); clock slew **missed** on two pins: 68.9 ps at TT on `u_table.s3_cost_q[4]`, a far sink of a gated leaf. `core_clk` insertion 443.0 ps mean, 126.4 ps skew at SS; `fab_clk` 447.7 ps mean | sign-off (clocks FAIL), run full_1c1067d |
-| data slew | at most 320 ps | worst 287.8 ps at SS (`place19643/A`) | sign-off, run full_1c1067d |
-| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_fc54159 |
-| clock gating | throughout | 6,617 of 6,814 flip-flops and latches behind 191 clock gates (97.1%); the other 197 are in registers of one to seven bits that traffic writes on most cycles, the pool's request pointers, and the 64 sticky dequeue error bits; the check passes | own check, run full_fc54159 |
-| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_fc54159 |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_1c1067d |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_1c1067d |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off, run full_1c1067d |
-
-
-The own checks (cell audit, SLVT share, keep-out, pins, four-state reset,
-clock gating, scan) did not run on run full_1c1067d's layout, which was
-stopped after its sign-off run; their rows give run full_fc54159's
-results, on the same floorplan and placement.
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +21.9 ps at SS (`u_table.s4_fields_syndrome_q[5]` to `u_admit.depth_limits[29]`; `in_valid` to the S0 clock gate's enable +29.6 ps), +137.3 ps at TT, +153.4 ps at FF; hold +30.8 ps at SS, +19.7 ps at TT, +9.3 ps at FF (under the 10 ps aim, see the open items) | sign-off, run full_b9801b1 |
+| fabric clock | 500 MHz | worst fab_clk path +108.8 ps at SS (`fab_rst_n` to `ahb_hreadyout`, bounded by its maximum delay) | sign-off, run full_b9801b1 |
+| scan shift clock | 100 MHz | setup +4.34 ns at SS; hold +9.3 ps at FF on a functional path, +19.7 ps at TT, +30.8 ps at SS; output hold passes | sign-off, run full_b9801b1 |
+| uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sign-off, run full_b9801b1 |
+| throughput | 1000 Mpps (893 Mpps + 12%) | 1000 Mpps | bench `test=workload`, run full_b9801b1 |
+| latency | at most 12 cycles | 9 cycles | every bench run, run full_b9801b1 |
+| counters | charge and return in one cycle, every check sees earlier admissions | bench `test=loop` and `test=extremes` pass | run full_b9801b1 |
+| cell list | no instance off the approved list, fill and taps included; no AOI or OAI cell with a three-input leg | the leg rule applied by function removes `A2O1A1O1Ixp25`; the audit passes on the synthesized, placed, clock-tree, global-route, ECO, routed and final databases and the final netlist | own check, run full_b9801b1 |
+| SLVT share | at most 28% | 25.9% synthesized, 18.7% placed, 19.1% final | own check, run full_b9801b1 |
+| placed cells | about 48,000 | 78,138 in the final layout at `NUM_DEST` = 48, the bottom of the accepted range; the plan records the corrected size | sign-off, run full_b9801b1 |
+| utilization | 52% at RTL freeze | 52.0% placed (run full_8954610); 52.1% placed (run full_fc54159, kept since) and 54.9% final | run full_8954610; placement report, run full_fc54159; sign-off, run full_b9801b1 |
+| outline | 1.4 to 1 | core 217.728 x 155.52 um (33,861 um2), die 222.048 x 159.84 um (35,492 um2) | sign-off, run full_b9801b1 |
+| keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um (run full_fc54159's floorplan, kept since), over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,686,658 wire and via shapes | own check, run full_b9801b1 |
+| pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_b9801b1 |
+| signal layers | M1 to M7 | no net above M7; global route without overflow after 20 extra rounds; no router marker after detailed routing, no hand edit | sign-off, run full_b9801b1 |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations (default draw of 74 windows); lvs passes (metal traced to cell pins, no LVS deck in the kit). Run full_fc54159's earlier layout also passed seeds 2 to 5, 184 of 368 windows; this layout was checked on the default draw only | sign-off, run full_b9801b1 |
+| IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_b9801b1 |
+| power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_b9801b1 |
+| clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 40.4 ps of the mean (SS, `u_in.s0_info[15]`); clock slew at most 30.3 ps at TT. `core_clk` insertion 444.6 ps mean, 117.6 ps skew at SS; `fab_clk` 447.4 ps mean | sign-off and clock report, run full_b9801b1 |
+| data slew | at most 320 ps | worst 282.4 ps at SS (`_120891_/A`) | sign-off, run full_b9801b1 |
+| no unknown control output after reset | four-state simulation | 60 passed, 0 failed | own check, run full_b9801b1 |
+| clock gating | throughout | 6,617 of 6,814 flip-flops and latches behind 191 clock gates (97.1%); the other 197 are in registers of one to seven bits that traffic writes on most cycles, the pool's request pointers, and the 64 sticky dequeue error bits; the check passes | own check, run full_b9801b1 |
+| full scan | 8 chains within 5% | 8 chains of 849 to 850 flip-flops; chain check and shift simulation pass on the final netlist | own checks, run full_b9801b1 |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | sign-off, run full_b9801b1 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run full_b9801b1 |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off, run full_b9801b1 |
 
 ## Building and testing
 
@@ -195,23 +169,21 @@ run record.
 
 ## Open items and known weaknesses
 
-- Release 1.1's layout fails one sign-off check (run full_1c1067d, in
-  `signoff/pending`): two register clock pins read up to 68.9 ps of clock
-  slew at TT against 60 ps. The tree stage moves each leaf buffer to the
-  centroid of its sinks, and some leaves of the small gated trees have
-  sinks in two places: one leaf of `u_table.s3_clk` drove six registers at
-  x = 130 um and `u_table.s3_cost_q[4]` at x = 18 um, 100 um from the
-  buffer. A clock leaf split on the routed database (commit `f85624f`,
-  reverted by `61956ca`) gave such sinks a buffer of their own, but its
-  detailed routing ended after 64 iterations with 1,348 spacing markers
-  spread over the die, whose cause was not traced, and the stage passed
-  that database on, since it checked only for unrouted nets
-  (`runs/full_1c1067d.rst`). Commit `798b0c8` makes the split in the
-  tree stage, where it needs no second routing; its first run was stopped
-  before detailed routing. Run full_fc54159's two
-  failures (a long data net at 322.8 ps of slew; the port register
-  `u_update.deq_valid_q` on a 60 um clock leaf) are mended by commit
-  `1c1067d` and pass in run full_1c1067d.
+- Setup at SS on `in_valid` to the enable of the S0 clock gate missed by
+  6.0 ps in run full_bc41601, with every data cell of the path already
+  SLVT. The ECO now takes a clock gate at the end of such a path one
+  threshold faster (commit `a795263`), and in run full_b9801b1 it took the
+  S0 gate from RVT to LVT: sign-off reads the path at +29.6 ps. The ECO
+  itself read +45.5 ps after the swap; it reads its extraction once,
+  before its swaps, and the cause of the 15.9 ps difference was not
+  traced, so the ECO's figures after a swap can be optimistic. The faster
+  gate clocks the S0 registers earlier: the port register
+  `u_in.s0_info[15]` is 40.4 ps before its clock's mean at SS (limit 50),
+  and hold at FF fell to +9.3 ps (below). The path is thin because it
+  crosses the die twice: on run full_1c1067d's global-route database the
+  enable logic sat near x = 134 to 167 um, by the other inputs of the
+  gate's enable, while the port is at the west edge and the gate at
+  x = 20 um.
 - The directed tests of release 1.1's repairs (`eco/tb_repairs.patch`)
   have known limits. The pool test (in `test=prune`) requires that the
   entry is handed out again before the second read is answered in at least
@@ -232,9 +204,9 @@ run record.
   synchronizers can differ, and on `core_down` staying high for at least
   two fabric cycles; neither is checked by a tool. The interface asks for
   a `core_rst_n` low time of at least 200 ps. The reset pins of the two
-  core reset synchronizers need at most 123 ps at the slow corner at the
-  slews that they have in run full_1c1067d's layout (122 ps at
-  `u_core_rst`, 47 ps at `u_core_rst_fab`), read with OpenSTA on
+  core reset synchronizers need at most 111 ps at the slow corner at the
+  slews that they have in run full_b9801b1's layout (110 ps at
+  `u_core_rst`, 52 ps at `u_core_rst_fab`), read with OpenSTA on
   sign-off's extraction and taken from the library's minimum pulse width
   tables; no check of the project holds a layout to this. A shorter pulse
   could reset the core half without the fabric's view and keep the core
@@ -256,32 +228,35 @@ run record.
   every synchronizer's first stage, gave the interface's bounds (the model
   is not committed). The bench runs at one phase of the two clocks and
   does not reach them.
-- Global routing of release 1.1 needed 35 rounds to clear its overflow in
-  run full_fc54159 and 34 in run full_1c1067d (the flow allows 100): the keep-out's east edge at 98.82 um cuts the
-  routing cell column from 98.61 to 99.18 um, and 19 nets turn round its
-  north-east corner there. Release 1.0, with the edge at 99.252 um, routed
-  without overflow in 30.
-- Hold at the fast corner is +9.7 ps in both modes in run full_1c1067d
-  (+9.17 ps in full_fc54159), under the project's 10 ps aim, on
-  `u_admit.alloc_ptr[1]` to the write data of the pool SRAM
-  `u_pool.u_word_b.u_ram`. Release 1.0 held +10.0 ps in functional mode
-  and +4.8 ps in shift mode (on `scan_in[4]`). The aim stands in
-  `signoff/pending` as a row of the project's own (`hold_ff`), which
-  sign-off does not judge. Setup at SS is +1.5 ps in run full_1c1067d
-  (+5.4 ps in full_fc54159), on `in_valid` to the enable of the S0 clock
-  gate, against release 1.0's +21.9 ps: on run full_1c1067d's global-route
-  database the enable logic sits near x = 134 to 167 um, by the other inputs of the gate's enable, while the
-  port is at the west edge and the gate at x = 20 um, so the path crosses
-  the die twice.
+- Global routing of release 1.1 needed 20 extra rounds to clear its
+  overflow in run full_bc41601 (35 in full_fc54159 and 34 in full_1c1067d,
+  on their own trees; the flow allows 100): the keep-out's east edge at
+  98.82 um cuts the routing cell column from 98.61 to 99.18 um, and nets
+  turn round its north-east corner there (19 in full_fc54159). Release
+  1.0, with the edge at 99.252 um, routed without overflow in 30.
+- Hold at the fast corner is +9.3 ps in both modes in run full_b9801b1,
+  under the project's 10 ps aim, on `u_in.s0_group[1]` to
+  `u_table.g_bank[0].u_bank.s1_ce_q`: the S0 gate's swap to LVT clocks the
+  S0 registers earlier, and the ECO's hold pass, which swaps thresholds
+  only, took the path to +9.3 ps on its own extraction and found no
+  further swap. Release 1.0 held +10.0 ps in functional mode and +4.8 ps
+  in shift mode (on `scan_in[4]`). The aim stands in `signoff/pending` as
+  a row of the project's own (`hold_ff`), which sign-off does not judge.
 - DRC: sign-off checks a draw of the die's 368 windows in each run, 74 of
-  them, and further seeds draw others. Release 1.1's layout was checked on
-  the default draw and seeds 2 to 5, 184 of the 368 windows (50%), each run with 0 violations (run full_fc54159, `runs/full_fc54159_drc_windows.txt`); ECO 1's layout on release 1.0 was
-  checked on 197 windows with seeds 2 to 6 (release notes). The draws
-  favour the middle of the die, and not every window has been drawn.
+  them, and further seeds draw others. Release 1.1's layout (run
+  full_b9801b1) was checked on the default draw, with 0 violations. An
+  earlier layout of release 1.1 (run full_fc54159) was checked on the
+  default draw and seeds 2 to 5, 184 of the 368 windows (50%), each with
+  0 violations (`runs/full_fc54159_drc_windows.txt`); ECO 1's layout on
+  release 1.0 was checked on 197 windows with seeds 2 to 6 (release
+  notes). The draws favour the middle of the die, and not every window
+  has been drawn.
 - The `core_clk` tree is balanced by the flow's gate balance, SRAM hook-up
   by latency and 40 um gate clustering (commit `da4e6e9`), which took the
   final skew at SS from 115.7 ps (clean_3172969) to 93.1 ps and put the
-  SRAM clock pins within 35 ps of each other instead of 145 ps. Late
+  SRAM clock pins within 35 ps of each other instead of 145 ps (release
+  1.1, run full_b9801b1: 117.6 ps of skew, SRAM clock pins within
+  38.2 ps). Late
   clock gates without delay buffers of their own (74 after the balance,
   up to +44 ps at the tree stage, among them slice counter gates,
   `u_update` credit gates and the S4 data gate) are left as
