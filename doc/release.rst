@@ -34,7 +34,7 @@ Keep-out, give the keep-out's coordinates.
 Status
 ~~~~~~
 
-Release 1.1 is made from the layout of run full_b9801b1, built by ``make signoff``
+Release 1.1 is commit ``49f72b1``. Its layout is run full_b9801b1's, built by ``make signoff``
 at the pinned 12 threads in one work area, each run restarting at the first
 stage whose inputs changed. Run full_bc41601 made the clock tree with the
 tree stage's leaf split, the routes without overflow or router marker and
@@ -43,8 +43,9 @@ no hand edit, and the ECO; its sign-off failed on setup at SS by 6.0 ps on
 Run full_b9801b1 made the ECO and the final stage again on the same routes,
 with the ECO allowed to take that gate to LVT, and its sign-off gave
 SIGNOFF PASS with 29 checks passed (``runs/full_b9801b1.rst``).
-``signoff run signoff/mca.toml --release -j 12`` on that build, on the
-commit that records these runs, is the last step. Earlier layouts of release 1.1
+``signoff run signoff/mca.toml --release -j 12`` on that build at commit
+``49f72b1`` gave SIGNOFF PASS with 30 checks passed
+(``runs/release_49f72b1.rst``). Earlier layouts of release 1.1
 failed on a long data net's slew and a far port register's clock (run
 full_fc54159), then on two far sinks of gated clock leaves (run
 full_1c1067d). Release 1.0 is rebuilt from a checkout of ``da4e6e9``.

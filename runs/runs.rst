@@ -428,6 +428,17 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 9,082 (final)
      - full_b9801b1.rst
 
+   * - release_49f72b1
+     - ``signoff run signoff/mca.toml --release -j 12`` on commit ``49f72b1`` on the build of full_b9801b1: SIGNOFF PASS with 30 checks passed, release 1.1
+     - 78,138 (final)
+     - +0.022 (sign-off, func, SS)
+     - 0
+     - +0.0093 both modes (FF)
+     - 0 (routes of full_bc41601)
+     - 0 (no router marker, no hand edit)
+     - 9,082 (final)
+     - release_49f72b1.rst
+
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only).

@@ -38,9 +38,9 @@ in name order to a copy in `build/src`, which the flow, the bench and
 sign-off read. The design review lists the changes as findings T1 to T5,
 each with the test and the fault that covers it.
 
-Release 1.1 is made from the layout of run full_b9801b1, built by `make signoff` at
-the default 12 threads in one work area, where each run restarts at the
-first stage whose inputs changed:
+Release 1.1 is commit `49f72b1`. Its layout is run full_b9801b1's,
+built by `make signoff` at the default 12 threads in one work area, where
+each run restarts at the first stage whose inputs changed:
 
 - run full_bc41601 ([runs/full_bc41601.rst](runs/full_bc41601.rst)) made
   the clock tree with the tree stage's leaf split (commit `798b0c8`), the
@@ -55,9 +55,9 @@ first stage whose inputs changed:
   setup to a faster threshold (here the S0 gate, from RVT to LVT).
   `signoff run signoff/mca.toml` gave **SIGNOFF PASS** with 29 checks
   passed; the own checks, the views and the view checks ran on it.
-- `signoff run signoff/mca.toml --release -j 12` on that build, on the
-  commit that records these runs, is the last step; its result is
-  recorded once it has run.
+- `signoff run signoff/mca.toml --release -j 12` on that build at commit
+  `49f72b1` gave **SIGNOFF PASS** with 30 checks passed (run
+  release_49f72b1, [runs/release_49f72b1.rst](runs/release_49f72b1.rst)).
 
 Earlier layouts of release 1.1 failed on a long data net's slew and a far
 port register's clock (run full_fc54159), then on two far sinks of gated
