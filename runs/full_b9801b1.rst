@@ -66,3 +66,14 @@ applicable without ``--release``):
 The figures that it recorded are in ``runs/signoff.csv``. The own checks,
 the views, the view checks and the picture ran after it in the same
 ``make signoff``.
+
+DRC seeds
+---------
+
+After the release run, ``signoff run signoff/mca.toml --only drc --seed N
+--out build/signoff/drc_seedN -j 2`` ran on this layout for seeds 2 and 3,
+each with 0 violations (1,492 s and 1,659 s, beside CI). With the default
+draw they cover 143 of the die's 368 windows
+(``runs/full_b9801b1_drc_windows.txt``, written by
+``scripts/drc_windows.py``). The run of seed 4 was stopped by hand after
+29 minutes, unfinished, and seed 5 did not run.
