@@ -415,8 +415,15 @@ the first right after the fabric domain sees the core's release at most
 alignment or a core seen in reset at its start takes 1. An address outside
 the register map is passed to the core and takes as long as a read of
 ``CREDIT``: 6 to 10, at most 22 after a fabric reset and 11 after the
-core's release. An access that meets a core reset while it waits takes 2
-to 14. A transfer ends with a two-cycle ERROR when:
+core's release. An access that meets a core reset while it waits ends with
+ERROR and takes at least 2, and at most 2 more than the same access can take
+without the reset (1 more for an address outside the register map, which
+ends with ERROR anyway): a register access at most 11, a read of ``CREDIT``
+or ``DEPTH`` 12, a table command 15 and an unmapped address 11; as the first
+access after a fabric reset, whether the core reset comes during the
+16-cycle hold or after it, at most 23, 24, 27 and 23; as the first right
+after the fabric domain sees the core's release, at most 12, 13, 16 and 12.
+A transfer ends with a two-cycle ERROR when:
 
 - ``ahb_hsize`` is not 32-bit, or ``ahb_haddr[1:0]`` is not zero;
 - the address is not in the register map;
@@ -599,10 +606,13 @@ but a write takes effect whole or not at all. While ``fab_rst_n`` is low,
 ``fab_rst_n`` until the slave is out of reset, ``ahb_hreadyout`` is low, so
 a transfer that the master starts at once is held, not lost. After its
 reset, the slave holds every access that it passes to the core for at least
-16 fabric cycles, and until the core has finished anything that it had
-started before the reset, so that an old answer can't complete a new access.
-An access that ends with ERROR for its size, its alignment or a core in
-reset is not passed to the core and ends sooner.
+16 fabric cycles, unless a core reset meets it, and until the core has
+finished anything that it had started before the reset, so that an old
+answer can't complete a new access. A core reset leaves no old answer, so an
+access that meets one ends with ERROR as soon as the fabric domain sees the
+reset, within the 16 cycles too. An access that ends with ERROR for its
+size, its alignment or a core seen in reset at its start is not passed to
+the core and takes 1 wait state.
 
 A core reset is seen by the fabric domain within 4 fabric cycles when
 ``core_rst_n`` is low for at least 200 ps, the shortest low time for which

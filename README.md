@@ -221,12 +221,25 @@ README and run records.
   access that follows the previous one closely, the fall of the previous
   request and then of its acknowledge and busy flag (up to 3 fabric
   cycles). A fabric reset adds the 16-cycle hold, the core's release the
-  fall of the busy flag. A cycle model of the slave, the bridge and the
-  core's sequencer, written from the RTL and run over random clock phases
-  at 2000 ps and at 1990 to 2010 ps with jitter, with either outcome at
-  every synchronizer's first stage, gave the interface's bounds (the model
-  is not committed). The bench runs at one phase of the two clocks and
-  does not reach them.
+  fall of the busy flag. An access that meets a core reset ends once the
+  fabric's view of the reset arrives, at any point of its wait, the hold
+  after a fabric reset included. That view can arrive one fabric cycle
+  after the acknowledge would have, when the reset clears the acknowledge
+  before the fabric samples it and the view's first synchronizer stage
+  resolves late; with the first ERROR cycle this gives 2 wait states more
+  than the access's own bound, 1 more for an unmapped address. A cycle
+  model of the slave, the bridge and the core's sequencer, written from
+  the RTL and run over random clock phases at 2000 ps and at 1990 to 2010
+  ps with up to 30 ps of jitter, with either outcome at every
+  synchronizer's first stage, gave the interface's bounds (the model is
+  not committed). With core resets falling up to 80 ps before a core edge
+  (alone, during and after the hold that follows a fabric reset, and right
+  after a core release), it reached the meeting-reset bounds 11 and 15 in
+  general (register, table command), 23 and 27 after a fabric reset, and
+  12, 13 and 12 after the core's release (register, `CREDIT`, unmapped);
+  it did not reach 12 (`CREDIT`) and 11 (unmapped) in general, 24 and 23
+  after a fabric reset, or 16 (table command) after the release. The
+  bench runs at one phase of the two clocks and does not reach them.
 - Global routing of release 1.1 needed 20 extra rounds to clear its
   overflow in run full_bc41601 (35 in full_fc54159 and 34 in full_1c1067d,
   on their own trees; the flow allows 100): the keep-out's east edge at
