@@ -21,11 +21,21 @@ foreach corner $corners {
 }
 
 # Read the constraints once the wires are annotated. The port delays count
-# from the registers' mean clock arrival, taken when the file is read.
-set ::clock_tree_built 1
-source $::env(MCA_SDC)
-unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# from the clock pin of one register, the one nearest the mean clock arrival
+# when the file is read. A swap in the clock network ahead of that register
+# moves the reference with it, so the file is read again after each such
+# swap and after its undoing. In run full_b9801b1 the slow and fast pass
+# read +45.5 ps on in_valid to the S0 gate's enable after the gate's swap
+# to LVT, where sign-off read +29.6 ps: its reference was u_in.s0_group[4],
+# behind that gate. The same session, with the file read again after the
+# swap, reads +30.0 ps. The file is read at the top level, as at the start.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(MCA_SDC)]
+    unset_path_exceptions -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+    unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+}
+read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 set hold_margin $::env(ECO_CLOSE_HOLD_MARGIN)
@@ -220,9 +230,11 @@ proc shift_clock {target} {
         lassign $move cell direction
         set master [expr {$direction eq "faster" ? [swap_faster $cell] : [swap_slower $cell]}]
         if {$master eq ""} continue
+        read_constraints
         set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
         if {$new_slack <= $slack || [worst_slack -max] < $worst_setup || [worst_slack -min] < min($worst_hold, $hold_target)} {
             swap_back $cell $master
+            read_constraints
             continue
         }
         keep $cell $master
@@ -260,9 +272,11 @@ proc swap_gate {target} {
     set worst_hold [worst_slack -min]
     set master [swap_faster $cell]
     if {$master eq ""} { return 0 }
+    read_constraints
     set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $target] 0] slack]
     if {$new_slack <= $slack || [other_worst $target] < min($others, $setup_target) || [worst_slack -min] < min($worst_hold, $hold_target)} {
         swap_back $cell $master
+        read_constraints
         return 0
     }
     keep $cell $master
