@@ -108,8 +108,7 @@ Known weaknesses and open items
 - Hold at FF is +9.3 ps in both modes, under the project's 10 ps aim
   (``hold_ff`` in ``signoff/pending``): the ECO's swap of the S0 clock gate
   to LVT, which mended setup on its enable, clocks the S0 registers
-  earlier. The ECO's own slack on that enable after the swap read 15.9 ps
-  above sign-off's; the cause was not traced.
+  earlier.
 - Release 1.1's layout was checked for DRC on sign-off's default draw and
   on seeds 2 and 3, 143 of the 368 windows, with 0 violations
   (``runs/full_b9801b1_drc_windows.txt``).

@@ -31,9 +31,10 @@ The ECO
 
 The ECO's own figure for the gate's enable, +45.5 ps, is 15.9 ps above
 sign-off's for the same path (+29.6 ps at SS, in sign-off's timing facts).
-The ECO stage reads its extraction once, before its swaps; the cause of
-the difference was not traced, and sign-off's figures are the ones that
-stand. The gain at SS (35.6 ps) is larger than the difference of the two
+The cause, found after this run (record eco_e102bb0): the ECO's port
+delays counted from ``u_in.s0_group[4]/CLK``, which the swapped gate
+clocks, so the reference moved earlier with the gate's faster clock.
+Sign-off's figures are the ones that stand. The gain at SS (35.6 ps) is larger than the difference of the two
 flavours' setup tables at this slew (14 ps); at TT the path gained 14.8 ps.
 The faster gate clocks the S0
 registers earlier, and the hold pass that follows found a new thin path

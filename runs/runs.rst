@@ -438,6 +438,16 @@ mutants caught. Coverage has been part of the CI test since this run.
      - 0 (no router marker, no hand edit)
      - 9,082 (final)
      - release_49f72b1.rst
+   * - eco_e102bb0
+     - ``make final`` of commit ``e102bb0`` (the ECO reads the constraints again after a swap in the clock network) in a copy of full_b9801b1's work area, the stages up to detailed routing kept: the same eight swaps, the ECO now reads +30.0 ps on the S0 gate's enable (was +45.5); final DEF, netlist and SDC identical to full_b9801b1's; sign-off not run on it
+     - 78,138 (final)
+     - +0.022 (the ECO's own, slow corner)
+     - 0
+     - +0.0093 (the ECO's own, fast corner)
+     - 0 (routes of full_bc41601)
+     - not run (the layout of full_b9801b1)
+     - 9,082 (final)
+     - eco_e102bb0.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the

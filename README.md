@@ -173,9 +173,15 @@ README and run records.
   SLVT. The ECO now takes a clock gate at the end of such a path one
   threshold faster (commit `a795263`), and in run full_b9801b1 it took the
   S0 gate from RVT to LVT: sign-off reads the path at +29.6 ps. The ECO
-  itself read +45.5 ps after the swap; it reads its extraction once,
-  before its swaps, and the cause of the 15.9 ps difference was not
-  traced, so the ECO's figures after a swap can be optimistic. The faster
+  itself read +45.5 ps after the swap there, because the register from
+  whose clock pin its port delays counted was behind the swapped gate and
+  moved with it. Since commit `e102bb0` the ECO reads the constraints
+  again after each swap in the clock network; on the same routed database
+  it reads +30.0 ps, makes the same eight swaps and gives the same layout
+  (run eco_e102bb0, [runs/eco_e102bb0.rst](runs/eco_e102bb0.rst)). The ECO
+  still picks its reference with the slow and fast corners loaded, where
+  sign-off picks one a corner, so its port-path slacks can differ from
+  sign-off's by the spread between the two registers. The faster
   gate clocks the S0 registers earlier: the port register
   `u_in.s0_info[15]` is 40.4 ps before its clock's mean at SS (limit 50),
   and hold at FF fell to +9.3 ps (below). The path is thin because it
