@@ -110,7 +110,7 @@ Known weaknesses and open items
   to LVT, which mended setup on its enable, clocks the S0 registers
   earlier.
 - Release 1.1's layout was checked for DRC on sign-off's default draw and
-  on seeds 2 and 3, 143 of the 368 windows, with 0 violations
+  on seeds 2 to 7, 202 of the 368 windows, with 0 violations
   (``runs/full_b9801b1_drc_windows.txt``).
 - The README's open items list the limits of the new directed tests, the
   assumptions behind the bridge's closing after a core reset, and the

@@ -73,8 +73,10 @@ DRC seeds
 
 After the release run, ``signoff run signoff/mca.toml --only drc --seed N
 --out build/signoff/drc_seedN -j 2`` ran on this layout for seeds 2 and 3,
-each with 0 violations (1,492 s and 1,659 s, beside CI). With the default
-draw they cover 143 of the die's 368 windows
-(``runs/full_b9801b1_drc_windows.txt``, written by
-``scripts/drc_windows.py``). The run of seed 4 was stopped by hand after
-29 minutes, unfinished, and seed 5 did not run.
+each with 0 violations (1,492 s and 1,659 s, beside CI); a first run of
+seed 4 was stopped by hand after 29 minutes, unfinished. Later, beside
+other runs, seeds 4 to 7 ran in full, each with 0 violations (1,523 s,
+1,593 s, 1,477 s and 1,644 s). With the default draw, seeds 2 to 7 cover
+202 of the die's 368 windows (``runs/full_b9801b1_drc_windows.txt``,
+written by ``scripts/drc_windows.py``); the last two seeds drew 9 new
+windows each.

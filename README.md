@@ -106,7 +106,7 @@ the build or of CI. They run at commit `c94dd2a`, where `make eco1` and
 | keep-out | 20 x 20 um centered 40% in from the west edge and 60% up from the south edge; no cells, no M1 to M7 shapes | measured from the die: blocked x 78.786 to 98.820 um, y 85.860 to 106.110 um (run full_fc54159's floorplan, kept since), over the required x 78.819 to 98.819 um, y 85.904 to 105.904 um; clear of cells and of 1,686,658 wire and via shapes | own check, run full_b9801b1 |
 | pins | per edge, in the integration notes' order | check passes, 459 signal pins | own check, run full_b9801b1 |
 | signal layers | M1 to M7 | no net above M7; global route without overflow after 20 extra rounds; no router marker after detailed routing, no hand edit | sign-off, run full_b9801b1 |
-| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations on the default draw of 74 windows and with seeds 2 and 3, 143 of 368 windows; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_b9801b1 and seed runs |
+| DRC, LVS | kit deck; no class beyond a stock block's | drc 0 violations on the default draw of 74 windows and with seeds 2 to 7, 202 of 368 windows; lvs passes (metal traced to cell pins, no LVS deck in the kit) | sign-off, run full_b9801b1 and seed runs |
 | IR drop | at most 3% per rail | 1.95% (13.7 mV), worst rail | sign-off, run full_b9801b1 |
 | power | workload activity | 94.0 mW (estimate, typical-only SRAM views) | sign-off, run full_b9801b1 |
 | clock tree | port registers within 50 ps of the mean, clock slew within the kit's 60 ps | port registers within 40.4 ps of the mean (SS, `u_in.s0_info[15]`); clock slew at most 30.3 ps at TT. `core_clk` insertion 444.6 ps mean, 117.6 ps skew at SS; `fab_clk` 447.4 ps mean | sign-off and clock report, run full_b9801b1 |
@@ -263,10 +263,11 @@ README and run records.
 - DRC: sign-off checks a draw of the die's 368 windows in each run, 74 of
   them, and further seeds draw others. Release 1.1's layout (run
   full_b9801b1) was checked on the default draw (in its sign-off and
-  release runs) and on seeds 2 and 3 (`signoff run --only drc --seed N`),
-  143 of the 368 windows (39%), each with 0 violations
-  (`runs/full_b9801b1_drc_windows.txt`); the run of seed 4 was stopped by
-  hand after 29 minutes, unfinished, at the end of this work. An earlier
+  release runs) and on seeds 2 to 7 (`signoff run --only drc --seed N`),
+  202 of the 368 windows (55%), each with 0 violations
+  (`runs/full_b9801b1_drc_windows.txt`); seeds 6 and 7 drew 9 new
+  windows each, and of the 166 never drawn, 136 lie in the three outer
+  rows and columns of windows. An earlier
   layout of release 1.1 (run full_fc54159) was checked on the
   default draw and seeds 2 to 5, 184 of the 368 windows (50%), each with
   0 violations (`runs/full_fc54159_drc_windows.txt`); ECO 1's layout on
