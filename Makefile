@@ -3,12 +3,12 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/mca.toml
 
-.PHONY: test bench lint function picture picture-final xreset mutant-proof signoff own-checks bumps
+.PHONY: test bench lint function picture picture-final xreset ahb-timing mutant-proof signoff own-checks bumps
 
 # Continuous-integration test: lock, design, bench, coverage and mutants of
-# the patched copy, then the flow through placement with its own checks and
-# the early sign-off run
-test: function xreset flow-ci
+# the patched copy, the reset and wait-state simulations, then the flow
+# through placement with its own checks and the early sign-off run
+test: function xreset ahb-timing flow-ci
 
 # Quick bench run in Verilator, every test, on the patched copy
 bench: source
@@ -22,6 +22,20 @@ lint: source
 # Four-state reset simulation in Icarus: no control output unknown after reset
 xreset: source
 	XRESET_DESIGN=$(SOURCE)/design.json tests/xreset.sh
+
+# AHB-Lite wait states against the interface's bounds, at random clock
+# phases and synchronizer outcomes; the copy with one more wait state must fail
+ahb-timing: source
+	tests/ahb_timing.sh
+	@echo "ahb-timing: the slave with one more wait state, must fail"
+	@if tests/ahb_timing.sh --bad > build/ahb_timing/bad.log 2>&1; then \
+		echo "ahb-timing: FAIL: the slave with one more wait state passed"; exit 1; \
+	elif grep -q "^FAIL ahb_timing: bad design" build/ahb_timing/bad.log; then \
+		echo "ahb-timing: the slave with one more wait state failed, as it must"; \
+	else \
+		tail -n 20 build/ahb_timing/bad.log; \
+		echo "ahb-timing: FAIL: the bad run ended without its verdict"; exit 1; \
+	fi
 
 # Formal check of the surviving mutant (u_table.s1_read_q stuck at 1): it
 # must match the original wherever mca samples the table's outputs, and the

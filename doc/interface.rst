@@ -409,20 +409,23 @@ frequencies, a register access takes 5 to 9, a read of ``CREDIT`` or
 ``DEPTH`` 6 to 10, and a table command 9 to 13. Up to 3 of these come from
 the previous access, whose handshake must return first: with 3 or more idle
 cycles before its address phase, an access takes 5 or 6, 6 or 7, and 9 or
-10. The first access after a fabric reset takes at most 21, 22 and 25, and
-the first right after the fabric domain sees the core's release at most
-10, 11 and 14. An access that ends with ERROR because of its size, its
-alignment or a core seen in reset at its start takes 1. An address outside
-the register map is passed to the core and takes as long as a read of
-``CREDIT``: 6 to 10, at most 22 after a fabric reset and 11 after the
+10. An access that the slave passes to the core during the 16-cycle hold
+after a fabric reset (see Resets) takes at most 21, 22 and 25. That is the
+first access after the reset, and also a later one when an earlier access
+has ended with ERROR within the hold. Outside the hold, the first access
+right after the fabric domain sees the core's release takes at most 10, 11
+and 14. An access that ends with ERROR because of its size, its alignment
+or a core seen in reset at its start takes 1. An address outside the
+register map is passed to the core and takes as long as a read of
+``CREDIT``: 6 to 10, at most 22 during the hold and 11 right after the
 core's release. An access that meets a core reset while it waits ends with
 ERROR and takes at least 2, and at most 2 more than the same access can take
 without the reset (1 more for an address outside the register map, which
 ends with ERROR anyway): a register access at most 11, a read of ``CREDIT``
-or ``DEPTH`` 12, a table command 15 and an unmapped address 11; as the first
-access after a fabric reset, whether the core reset comes during the
-16-cycle hold or after it, at most 23, 24, 27 and 23; as the first right
-after the fabric domain sees the core's release, at most 12, 13, 16 and 12.
+or ``DEPTH`` 12, a table command 15 and an unmapped address 11; passed to
+the core during the hold, whether the core reset comes during the hold or
+after it, at most 23, 24, 27 and 23; as the first right after the fabric
+domain sees the core's release, outside the hold, at most 12, 13, 16 and 12.
 A transfer ends with a two-cycle ERROR when:
 
 - ``ahb_hsize`` is not 32-bit, or ``ahb_haddr[1:0]`` is not zero;
@@ -605,12 +608,12 @@ but a write takes effect whole or not at all. While ``fab_rst_n`` is low,
 ``ahb_hreadyout`` is high, as AHB-Lite requires. From the rise of
 ``fab_rst_n`` until the slave is out of reset, ``ahb_hreadyout`` is low, so
 a transfer that the master starts at once is held, not lost. After its
-reset, the slave holds every access that it passes to the core for at least
-16 fabric cycles, unless a core reset meets it, and until the core has
-finished anything that it had started before the reset, so that an old
+reset, the slave holds every access that it passes to the core until 16
+fabric cycles after ``ahb_hreadyout`` rises (the hold), and until the core
+has finished anything that it had started before the reset, so that an old
 answer can't complete a new access. A core reset leaves no old answer, so an
 access that meets one ends with ERROR as soon as the fabric domain sees the
-reset, within the 16 cycles too. An access that ends with ERROR for its
+reset, during the hold too. An access that ends with ERROR for its
 size, its alignment or a core seen in reset at its start is not passed to
 the core and takes 1 wait state.
 
