@@ -127,11 +127,12 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants on the patched copy, the four-state reset simulation, then the flow through placement with the placed-design check, the floorplan check (and on the keep-out measured from the core, `tests/cases/keepout_core_reference.tcl`, which must fail), the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: `signoff run` of lock, design, bench, coverage and mutants on the patched copy, the four-state reset simulation, the AHB-Lite wait-state simulation, then the flow through placement with the placed-design check, the floorplan check (and on the keep-out measured from the core, `tests/cases/keepout_core_reference.tcl`, which must fail), the scan chain check, the clock gating check (`make check-gating`, which also runs it on a damaged copy that must fail), the routing repair on a malformed router report (`make route-repair-bad`), which must fail, the stamp script on a missing input (`make stamp-bad`), which must fail, the cell audit and `signoff run --early` on the placed database |
 | `make source` | the patched copy of the RTL and testbench in `build/src`, from `rtl/`, `tb/` and the patches in `eco/` (every target that reads the design makes it first) |
 | `make bench` | every bench run in Verilator on the patched copy, quickly (`build/src/tb/run.sh`) |
 | `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` and `eco/faults/` undoes the fix of one review finding in the patched copy. It took 9 minutes at `-j 2` on commit `35661dd` (10 faults; the 3 that damage files of the finished layout run only at a release) and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
+| `make ahb-timing` | the AHB-Lite wait-state simulation in Verilator (`tests/ahb_timing.sh`): every access of 32 seeds against the interface's bounds and responses, at random clock phases and periods, with random resets and random synchronizer outcomes; then the same on a copy of the slave with one more wait state (`--bad`, `tests/cases/ahb_timing_extra_wait.patch`), which must fail |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
@@ -217,9 +218,9 @@ README and run records.
   could reset the core half without the fabric's view and keep the core
   half closed, so that AHB accesses wait without end. The slave has no
   time-out.
-- The interface's longest times are derived from the RTL, not measured at
-  their limits: a pool response at most 133 edges after its request (129
-  pool writes at most, with the read ahead of it), and the AHB wait
+- The interface's longest times are derived from the RTL: a pool response
+  at most 133 edges after its request (129 pool writes at most, with the
+  read ahead of it), which is not measured at its limit, and the AHB wait
   states. These are sums of the bridge's synchronizer latencies, each of
   which can take one cycle more by phase: the request into the core, the
   access there (2 core cycles for a register, 4 for a read of `CREDIT` or
@@ -233,19 +234,22 @@ README and run records.
   after the acknowledge would have, when the reset clears the acknowledge
   before the fabric samples it and the view's first synchronizer stage
   resolves late; with the first ERROR cycle this gives 2 wait states more
-  than the access's own bound, 1 more for an unmapped address. A cycle
-  model of the slave, the bridge and the core's sequencer, written from
-  the RTL and run over random clock phases at 2000 ps and at 1990 to 2010
-  ps with up to 30 ps of jitter, with either outcome at every
-  synchronizer's first stage, gave the interface's bounds (the model is
-  not committed). With core resets falling up to 80 ps before a core edge
-  (alone, during and after the hold that follows a fabric reset, and right
-  after a core release), it reached the meeting-reset bounds 11 and 15 in
-  general (register, table command), 23 and 27 after a fabric reset, and
-  12, 13 and 12 after the core's release (register, `CREDIT`, unmapped);
-  it did not reach 12 (`CREDIT`) and 11 (unmapped) in general, 24 and 23
-  after a fabric reset, or 16 (table command) after the release. The
-  bench runs at one phase of the two clocks and does not reach them.
+  than the access's own bound, 1 more for an unmapped address.
+  `make ahb-timing` runs the RTL in Verilator with `fab_clk` at 1990 to
+  2010 ps, with and without up to 30 ps of jitter, at random phases, with
+  random fabric resets and core resets of 200 ps and longer, and with
+  synchronizer models whose first stage takes the old or the new value at
+  random when its input changed within 40 ps before the edge. In run
+  ahb_e9c71e2 ([runs/ahb_e9c71e2.rst](runs/ahb_e9c71e2.rst); 32 seeds,
+  160,000 accesses, 44 s) every access kept its bound
+  and got its response. It reached both ends of each bound for any spacing
+  and for 3 or more idle cycles, and the most during the hold after a fabric reset (21, 22, 25 and
+  22) and right after the core's release (10, 11, 14 and 11). Of the bounds
+  for an access that meets a core reset it reached only the least (2): it
+  saw at most 10, 11, 13 and 10 in general, 21, 22, 25 and 21 during the
+  hold, and 9, 9, 10 and 9 right after the release, so those maxima rest on
+  the derivation above. The bench runs at one phase of the two clocks and
+  does not reach the bounds.
 - Global routing of release 1.1 needed 20 extra rounds to clear its
   overflow in run full_bc41601 (35 in full_fc54159 and 34 in full_1c1067d,
   on their own trees; the flow allows 100): the keep-out's east edge at
