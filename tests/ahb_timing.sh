@@ -28,7 +28,7 @@ pool_model=build/src/tb/models/fakeram7_128x64.v
 bench=tests/ahb_timing_tb.sv
 sync_models=(tests/models/mca_sync.sv tests/models/mca_rst_sync.sv)
 bad_patch=tests/cases/ahb_timing_extra_wait.patch
-seeds=($(seq 1 32))
+seeds=($(seq 1 64))
 accesses=5000
 start=$(date +%s)
 
@@ -102,7 +102,7 @@ if ! verilator --binary --timing -j 2 --top-module ahb_timing_tb -Wno-fatal -Wno
 fi
 echo "ahb_timing: built in $(( $(date +%s) - start )) s"
 
-# Run the seeds, two at a time
+# Run the seeds, four at a time
 run_seed() {
   local seed=$1
   local log=$dir/logs/seed_$seed.log
@@ -130,8 +130,8 @@ report_seed() {
 }
 
 verdict=PASS
-for (( i = 0; i < ${#seeds[@]}; i += 2 )); do
-  batch=("${seeds[@]:i:2}")
+for (( i = 0; i < ${#seeds[@]}; i += 4 )); do
+  batch=("${seeds[@]:i:4}")
   for seed in "${batch[@]}"; do
     run_seed "$seed" &
   done

@@ -213,6 +213,7 @@ module ahb_timing_tb;
   int     failures = 0;
   int     aborted = 0;
   int     core_pulses = 0;
+  int     acknowledge_pulses = 0;
   int     fab_pulses = 0;
 
   task automatic fail(string message);
@@ -588,6 +589,31 @@ module ahb_timing_tb;
     end
   end
 
+  // Core resets that clear an acknowledge unseen
+  // The acknowledge rises at a core edge, and the next core edge clears it
+  // once the reset is asserted. A reset between the two, when the fabric
+  // edge that would first sample the acknowledge follows that core edge by
+  // less than 40 ps, also reaches the fabric's view of the reset inside the
+  // synchronizer's window, so that view can arrive a cycle late.
+  initial begin : acknowledge_resets
+    longint clear_edge;
+    longint sample_edge;
+    longint earliest;
+    bit pulsed;
+    wait (traffic_started);
+    forever begin
+      @(posedge dut.u_bridge.ack_q);
+      clear_edge = $time + 1000;
+      sample_edge = fab_next_rise;
+      if (core_rst_n && sample_edge > clear_edge && sample_edge < clear_edge + 40) begin
+        earliest = sample_edge - 39 > $time + 2 ? sample_edge - 39 : $time + 2;
+        #(earliest + longint'($urandom_range(0, int'(clear_edge - 2 - earliest))) - $time);
+        pulse_core_reset(pulsed);
+        if (pulsed) acknowledge_pulses++;
+      end
+    end
+  end
+
   // Fabric resets, at any point of an access, and half of them followed by
   // a core reset within 22 fabric cycles of the release, in the 16-cycle
   // hold or just after it
@@ -640,8 +666,8 @@ module ahb_timing_tb;
              + dut.u_core_down_sync.g_bit[0].resolved + dut.u_bridge.u_ack_sync.g_bit[0].resolved
              + dut.u_bridge.u_busy_sync.g_bit[0].resolved + dut.u_bridge.u_req_sync.g_bit[0].resolved
              + dut.u_bridge.u_down_sync.g_bit[0].resolved;
-    $display("seed %0d: %0d accesses, %0d cut short by %0d fabric resets, %0d core resets, %0d synchronizer samples resolved at random, %0d failures, end at %0d ps",
-             seed, issued, aborted, fab_pulses, core_pulses, resolved, failures, $time);
+    $display("seed %0d: %0d accesses, %0d cut short by %0d fabric resets, %0d core resets (%0d at an acknowledge), %0d synchronizer samples resolved at random, %0d failures, end at %0d ps",
+             seed, issued, aborted, fab_pulses, core_pulses, acknowledge_pulses, resolved, failures, $time);
     $display("RESULT %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
   end
