@@ -105,13 +105,56 @@ On the copy with one more wait state (``--bad``) 19 of 31 rows failed; the
 twelve that passed are the core-reset rows, whose maxima this RTL does not
 reach.
 
+Resets at an acknowledge
+------------------------
+
+The 2 extra wait states of an access that meets a core reset need a reset
+that clears the bridge's acknowledge just before the fabric samples it,
+while the first stage of ``core_down``'s synchronizer resolves late.
+Random reset times found this rarely. Commit ``24b872e`` adds such resets:
+after each rise of the acknowledge, when the fabric edge that would first
+sample it follows the next core edge by less than 40 ps, a core reset
+comes between the two core edges and within 40 ps of that fabric edge. It
+also runs 64 seeds, 4 at a time. ``make ahb-timing`` on a fresh clone of
+``24b872e`` (run ahb_24b872e, 1 min 42 s in all, the RTL run 50 s) made
+568 such resets over 320,000 accesses, and every access kept its bound and
+got its response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - core reset met: general
+     - in the hold
+     - first after release
+   * - register
+     - 2 to 11 of 11
+     - 2 to 21 of 23
+     - 2 to 9 of 12
+   * - ``CREDIT`` or ``DEPTH`` read
+     - 2 to 11 of 12
+     - 2 to 22 of 24
+     - 2 to 11 of 13
+   * - table command
+     - 2 to 14 of 15
+     - 2 to 26 of 27
+     - 2 to 14 of 16
+   * - unmapped address
+     - 2 to 10 of 11
+     - 2 to 21 of 23
+     - 2 to 9 of 12
+
+The rows without a core reset reached the same figures as in the table
+above, and the ERROR at the start took 1 wait state on all 109,464 such
+accesses. On the copy with one more wait state 19 of 31 rows failed again.
+
 Not reached
 -----------
 
-No access that met a core reset reached its maximum. The 2 extra wait
-states need a core reset that clears the acknowledge just before the
-fabric samples it, while the first stage of ``core_down``'s synchronizer
-resolves late, and random reset times find this rarely. Those maxima rest
-on the derivation in the README. The random resolution covers a change
+Of the maxima for an access that meets a core reset, only the register
+access's in general (11) was reached. The others need the reset at an
+acknowledge to fall on an access that would itself have taken its longest
+time, which 64 seeds did not give. Those maxima rest on the derivation in
+the README. The random resolution covers a change
 within 40 ps before the edge; real cells resolve over a window that the
 library does not give.

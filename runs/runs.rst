@@ -452,8 +452,9 @@ mutants caught. Coverage has been part of the CI test since this run.
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the
 placement length, four placements to placement only), ``ahb_e9c71e2.rst``
-(the AHB-Lite wait-state simulation, which found the interface's bounds
-wrong for a second access in the fabric reset's hold).
+(runs ahb_e9c71e2 and ahb_24b872e of the AHB-Lite wait-state simulation;
+the first found the interface's bounds wrong for a second access in the
+fabric reset's hold).
 
 ``runs/mca_final.png`` is a reduced picture of the final layout of
 full_b9801b1, made by ``make picture-final`` at the end of that run's

@@ -132,7 +132,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make bench` | every bench run in Verilator on the patched copy, quickly (`build/src/tb/run.sh`) |
 | `signoff run signoff/mca.toml --only faults` | plants each `[[fault]]` in a copy of the project and requires the bench run named in the design review to fail. Each patch in `tests/faults/` and `eco/faults/` undoes the fix of one review finding in the patched copy. It took 9 minutes at `-j 2` on commit `35661dd` (10 faults; the 3 that damage files of the finished layout run only at a release) and is not part of `make function` or CI |
 | `make xreset` | the four-state reset simulation in Icarus (`tests/xreset.sh`; `--bad` applies a deliberate bug and must fail) |
-| `make ahb-timing` | the AHB-Lite wait-state simulation in Verilator (`tests/ahb_timing.sh`): every access of 32 seeds against the interface's bounds and responses, at random clock phases and periods, with random resets and random synchronizer outcomes; then the same on a copy of the slave with one more wait state (`--bad`, `tests/cases/ahb_timing_extra_wait.patch`), which must fail |
+| `make ahb-timing` | the AHB-Lite wait-state simulation in Verilator (`tests/ahb_timing.sh`): every access of 64 seeds against the interface's bounds and responses, at random clock phases and periods, with random resets and random synchronizer outcomes; then the same on a copy of the slave with one more wait state (`--bad`, `tests/cases/ahb_timing_extra_wait.patch`), which must fail |
 | `make mutant-proof` | the formal check of the surviving mutant at the table unit in SymbiYosys (`tests/formal/table_read_mutant.sh`; `--ports` compares every port in every cycle and finds the difference, `--bad` runs the stuck-at-0 mutant, which must fail) |
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
@@ -237,17 +237,19 @@ README and run records.
   than the access's own bound, 1 more for an unmapped address.
   `make ahb-timing` runs the RTL in Verilator with `fab_clk` at 1990 to
   2010 ps, with and without up to 30 ps of jitter, at random phases, with
-  random fabric resets and core resets of 200 ps and longer, and with
+  random fabric resets, core resets of 200 ps and longer (some placed to
+  clear an acknowledge just before the fabric samples it), and
   synchronizer models whose first stage takes the old or the new value at
   random when its input changed within 40 ps before the edge. In run
-  ahb_e9c71e2 ([runs/ahb_e9c71e2.rst](runs/ahb_e9c71e2.rst); 32 seeds,
-  160,000 accesses, 44 s) every access kept its bound
-  and got its response. It reached both ends of each bound for any spacing
-  and for 3 or more idle cycles, and the most during the hold after a fabric reset (21, 22, 25 and
-  22) and right after the core's release (10, 11, 14 and 11). Of the bounds
-  for an access that meets a core reset it reached only the least (2): it
-  saw at most 10, 11, 13 and 10 in general, 21, 22, 25 and 21 during the
-  hold, and 9, 9, 10 and 9 right after the release, so those maxima rest on
+  ahb_24b872e ([runs/ahb_e9c71e2.rst](runs/ahb_e9c71e2.rst); 64 seeds,
+  320,000 accesses, 50 s) every access kept its bound and got its
+  response. It reached both ends of each bound for any spacing and for 3
+  or more idle cycles, the most during the hold after a fabric reset (21,
+  22, 25 and 22) and right after the core's release (10, 11, 14 and 11),
+  and 11 for a register access that meets a core reset. It did not reach
+  the other maxima with a core reset met: it saw at most 11, 14 and 10 in
+  general (`CREDIT`, table command, unmapped), 21, 22, 26 and 21 during
+  the hold, and 9, 11, 14 and 9 right after the release, so those rest on
   the derivation above. The bench runs at one phase of the two clocks and
   does not reach the bounds.
 - Global routing of release 1.1 needed 20 extra rounds to clear its
