@@ -90,6 +90,8 @@ own-checks: audit-final
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=6_final.odb \
 		CLOCK_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory reset-pulse-only || status=1; \
+	$(MAKE) --no-print-directory reset-pulse-bad-only || status=1; \
 	echo "flow: floorplan check, final database"; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CHECK_UTILIZATION=0 || status=1; \

@@ -139,7 +139,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
 | `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (run full_fc54159 took about 3 h 20 min in all, 1 h 23 min of it in detailed routing, with up to 30.6 GB) |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
-| `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, and the floorplan check |
+| `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, the core reset pulse check (`scripts/check_reset_pulse.tcl`: a 200 ps low pulse on `core_rst_n`, carried through the buffers at SS with the derates, against the minimum pulse width of each synchronizer reset pin; and a 30 ps pulse, which must fail), and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
 | `make views` | the hand-off views in `build/views`, described in the integration notes |
 | `make view-checks`, `make view-checks-bad` | the abstract against the final DEF and the pin order, each corner's timing model against the block's own timing with its parasitics, and the final netlist against the final database and the approved list; then each check on a damaged copy, where it must fail |
@@ -209,12 +209,13 @@ README and run records.
   fabric cycle (2 ns) being longer than the one core cycle by which two
   synchronizers can differ, and on `core_down` staying high for at least
   two fabric cycles; neither is checked by a tool. The interface asks for
-  a `core_rst_n` low time of at least 200 ps. The reset pins of the two
-  core reset synchronizers need at most 111 ps at the slow corner at the
-  slews that they have in run full_b9801b1's layout (110 ps at
-  `u_core_rst`, 52 ps at `u_core_rst_fab`), read with OpenSTA on
-  sign-off's extraction and taken from the library's minimum pulse width
-  tables; no check of the project holds a layout to this. A shorter pulse
+  a `core_rst_n` low time of at least 200 ps. The core reset pulse check
+  of `make own-checks` carries such a pulse through the buffers to the
+  four reset and preset pins of the two core reset synchronizers at SS,
+  on the flow's final extraction, and holds it to the library's minimum
+  pulse width at each pin's slew. On run clean_de596b3's layout the pins
+  of `u_core_rst` need 110.7 ps and those of `u_core_rst_fab` 64.7 ps,
+  and every pin gets at least 197.9 ps. A shorter pulse than a pin needs
   could reset the core half without the fabric's view and keep the core
   half closed, so that AHB accesses wait without end. The slave has no
   time-out.
