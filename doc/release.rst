@@ -48,7 +48,11 @@ SIGNOFF PASS with 29 checks passed (``runs/full_b9801b1.rst``).
 (``runs/release_49f72b1.rst``). Earlier layouts of release 1.1
 failed on a long data net's slew and a far port register's clock (run
 full_fc54159), then on two far sinks of gated clock leaves (run
-full_1c1067d). Release 1.0 is rebuilt from a checkout of ``da4e6e9``.
+full_1c1067d). Run clean_de596b3 rebuilt the layout from an empty work
+area, with ``make signoff`` of a fresh clone of commit ``de596b3``, and
+gave SIGNOFF PASS with the same recorded figures
+(``runs/clean_de596b3.rst``). Release 1.0 is rebuilt from a checkout of
+``da4e6e9``.
 
 Before and after
 ~~~~~~~~~~~~~~~~

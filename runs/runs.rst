@@ -448,6 +448,16 @@ mutants caught. Coverage has been part of the CI test since this run.
      - not run (the layout of full_b9801b1)
      - 9,082 (final)
      - eco_e102bb0.rst
+   * - clean_de596b3
+     - ``make signoff`` of a fresh clone of commit ``de596b3`` with an empty work area, 12 threads, on a new machine: the router's counts, wire and vias and the ECO's swaps as in full_bc41601 and full_b9801b1; SIGNOFF PASS with 28 checks passed (lock not applicable in that folder), ``runs/signoff.csv`` written byte for byte as committed; own checks, views, view checks and picture pass
+     - 78,138 (final)
+     - +0.022 (sign-off, func, SS)
+     - 0
+     - +0.0093 both modes (FF)
+     - 0
+     - 0 (no router marker, no hand edit)
+     - 9,082 (final)
+     - clean_de596b3.rst
 
 Records of analyses and placement trials without a row: ``clock_708df7c.rst``
 (the ``core_clk`` skew of clean_708df7c), ``trials_708df7c.rst`` (the

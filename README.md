@@ -62,10 +62,17 @@ each run restarts at the first stage whose inputs changed:
 Earlier layouts of release 1.1 failed on a long data net's slew and a far
 port register's clock (run full_fc54159), then on two far sinks of gated
 clock leaves (run full_1c1067d); their records say what was changed for
-each. The picture above and the targets table are run full_b9801b1's. The
-release layout has not been rebuilt from an empty work area; `make
-signoff` of a clean checkout of the release commit runs the same flow
-files from synthesis on.
+each. The picture above and the targets table are run full_b9801b1's.
+
+Run clean_de596b3 ([runs/clean_de596b3.rst](runs/clean_de596b3.rst))
+rebuilt the layout from an empty work area on a new machine, with `make
+signoff` of a fresh clone of commit `de596b3` (3 h 49 min). The router
+went through the same counts to the same wire and vias, the ECO made the
+same swaps, and sign-off gave **SIGNOFF PASS** with 28 checks passed (the
+lock check does not apply in that folder) and wrote the same figures to
+`runs/signoff.csv`; the own checks, views and view checks passed. The
+later commits change no input of a flow stage, so `make final` at commit
+`6d61572` kept every stage of that build.
 
 ## Release 1.0
 
@@ -137,7 +144,7 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make place` | synthesis, floorplan and placement under `build/flow`, with reports, stage paths and a layout picture |
 | `make check-floorplan`, `make check-scan`, `make check-gating`, `make audit`, `make early` | the own checks of the placed design and the early sign-off run |
 | `make final` | clock tree, routing, fill, the timing ECO, the routing repair (opt-in), the final database and the GDS |
-| `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (run full_fc54159 took about 3 h 20 min in all, 1 h 23 min of it in detailed routing, with up to 30.6 GB) |
+| `make signoff` | everything from a clean checkout: the patched copy, the layout to GDS, the bump feed points and the whole `signoff run signoff/mca.toml` with `--record`, then `make own-checks`, `make views`, the view checks with their bad inputs and the layout picture. It builds at 12 threads, the count at which the released layouts were made, unless `FLOW_THREADS` is given (run clean_de596b3 took 3 h 49 min in all, 1 h 38 min of it in detailed routing, with up to 30.2 GB) |
 | `signoff run signoff/mca.toml --release -j 12` | after `make signoff`, the release bars on the same build; restore `runs/signoff.csv` first (`git checkout runs/signoff.csv`), since `make signoff` records into it, so that the record check compares with the committed figures (15 minutes in release_da4e6e9) |
 | `make own-checks` | on the finished layout: the cell audit of every stage, the four-state simulation, the scan shift simulation of the final netlist (`tests/scan_shift.sh`), the scan chain check, the clock gating check, the clock report at three corners and on its bad input, the core reset pulse check (`scripts/check_reset_pulse.tcl`: a 200 ps low pulse on `core_rst_n`, carried through the buffers at SS with the derates, against the minimum pulse width of each synchronizer reset pin; and a 30 ps pulse, which must fail), and the floorplan check |
 | `make clock-report` | latency, skew, slew and port-register spread of each clock, one corner a run (`CLOCK_DB`, `CLOCK_SPEF` pick a later database) |
