@@ -155,9 +155,8 @@ and OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys
 | `make stage-paths-final` | the worst path of each critical stage (S2, S5, S6, slice counters) on the final layout with its parasitics |
 
 `build/` is a work folder and is not committed. `.ci/run` on a fresh
-clone of commit `f463912` with an empty `HOME` passed in 27 minutes,
-beside DRC seed runs at 2 threads; the commits after it change only the
-README and run records.
+clone of commit `993ed81` with an empty `HOME` passed in 35 minutes, with
+nothing else running; the commit after it changes only this line.
 
 ## Layout of the repository
 
